@@ -1,0 +1,150 @@
+=======================
+sgm_engine interface
+=======================
+
+This page gives what is seen at the ports and registers of ``sgm_engine``. The
+function behind them is in the specification.
+
+Ports
+=====
+
+==============  ====  =====  ===========  =========================================
+port            dir   width  clock        function
+==============  ====  =====  ===========  =========================================
+``clk``         in    1                   core clock, 7.5 ns
+``rst_n``       in    1                   core reset, active low, asynchronous
+``cost_valid``  in    1      ``clk``      a cost beat is offered
+``cost_data``   in    160    ``clk``      costs of four lanes, 40 bits each
+``cost_ready``  out   1      ``clk``      the engine takes a beat offered in this cycle
+``sum_valid``   out   1      ``clk``      a sum beat is presented, one cycle per beat
+``sum_data``    out   320    ``clk``      sums of four lanes, 80 bits each
+``sum_credit``  in    2      ``clk``      bit 0: one credit returned; bit 1 not read
+``sum_pause``   in    1      ``clk``      not read in this revision
+``reg_clk``     in    1                   register port clock, 20 ns
+``reg_rst_n``   in    1                   register port reset, active low, asynchronous
+``reg_req``     in    1      ``reg_clk``  request, four-phase
+``reg_write``   in    1      ``reg_clk``  1 for a write, 0 for a read
+``reg_addr``    in    3      ``reg_clk``  register address
+``reg_wdata``   in    32     ``reg_clk``  write data
+``reg_ack``     out   1      ``reg_clk``  acknowledge, four-phase
+``reg_rdata``   out   32     ``reg_clk``  read data, valid while ``reg_ack`` is high
+``scan_en``     in    1                   scan shift enable; 0 in functional mode
+``test_mode``   in    1                   resets from the pins; 0 in functional mode
+``scan_in``     in    8                   scan chain inputs
+``scan_out``    out   8                   scan chain outputs
+==============  ====  =====  ===========  =========================================
+
+Cost and sum beats
+==================
+
+A cost beat transfers in a cycle in which both ``cost_valid`` and
+``cost_ready`` are high at the rising edge of ``clk``. The source may offer a
+beat at any time and must hold it until it transfers. ``cost_ready`` does not
+depend on ``cost_valid``.
+
+Lane k's costs are ``cost_data[40k +: 40]``. Disparity 8g + j of the beat's
+group g is at ``cost_data[40k + 5j +: 5]``. Sums follow the same order at 10
+bits: ``sum_data[80k + 10j +: 10]``. The beat order within a strip (which row,
+column and group each lane's slot carries, and which slots are empty) is given
+in the specification under "Strips, lanes and beats". Empty slots are ignored
+at the input and carry zero sums.
+
+The sum beat of cost beat s is the s-th beat presented with ``sum_valid`` high.
+With no stall it is presented 7 cycles after the cost beat transferred. A stall
+(a cycle without progress while a beat is in the pipeline, including an empty
+input in mid-strip) delays every beat in the pipeline by one cycle. The
+receiver aligns sums on ``sum_valid`` and never on a fixed delay.
+
+``sum_valid`` is high for exactly one cycle for each beat. ``sum_data`` keeps
+its value between beats.
+
+Credits
+=======
+
+The engine starts with 16 credits after a core reset, which is the size of the
+selector's buffer. Each beat presented with ``sum_valid`` takes one credit. In
+each cycle in which ``sum_credit[0]`` is high one credit returns, and it counts
+from the next cycle on. The engine presents no beat while it holds no credit,
+and it drops cost_ready one cycle ahead of that. A return that would take the
+count above 16 is ignored.
+
+Registers
+=========
+
+======  ================  ======  =========  ===============  ==================================
+addr    register          access  bits       reset value      write outside the range
+======  ================  ======  =========  ===============  ==================================
+0       P1                r/w     [7:0]      8                not possible
+1       P2                r/w     [7:0]      96               above 224 stores 224
+2       strip width W     r/w     [8:0]      256              below 16 stores 16, above 256 stores 256
+3       row count R       r/w     [10:0]     64               0 stores 1, above 1024 stores 1024
+4       stall count       r, wc   [31:0]     0                any write clears
+5 to 7  none              r/w                0                reads give 0, writes are ignored
+======  ================  ======  =========  ===============  ==================================
+
+Unused bits read as 0 and are ignored on a write. A write to address 3 commits
+the set (P1, P2, W, R) to the core. Write the row count last.
+
+The stall count counts cycles in which the pipeline holds a beat and does not
+advance. It stops at 2^32 - 1. A read returns the count at a core cycle between
+the rise of ``reg_req`` and the rise of ``reg_ack``. A write clears it at a core
+cycle in the same interval, and stalls after that cycle are counted again.
+
+Handshake
+---------
+
+A transfer is a four-phase handshake on ``reg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata``, and holds them until ``reg_ack`` is high.
+2. The port performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high and is 0 otherwise.
+3. The master drops ``reg_req``.
+4. The port drops ``reg_ack``. The master raises the next request only after
+   it has seen ``reg_ack`` low.
+
+Accesses to addresses 0 to 2, reads of address 3 and accesses to 5 to 7 are
+acknowledged within 3 ``reg_clk`` cycles of the rise of ``reg_req``. A write
+to address 3 and any access to address 4 cross to the core and back, and are
+acknowledged within 16 ``reg_clk`` cycles while ``clk`` runs and the core is
+out of reset. While the core is in reset they wait.
+
+Requests that meet
+==================
+
+=============================================  ==========================================================
+case                                           outcome
+=============================================  ==========================================================
+bank read and write-back in one cycle          cannot happen: the engine holds the read (a bank hold,
+                                               seen as ``cost_ready`` low with credit in hand) until the
+                                               write-back queue is empty
+register write during a strip                  P1, P2, W and R change only at the next strip start; the
+                                               strip in progress keeps the set it started with
+commit while a set is waiting                  the later set replaces the waiting one
+commit against the first beat of a strip       a set acknowledged before the first beat of a strip is
+                                               offered applies to that strip; for a commit still in
+                                               progress when that beat transfers the order is free
+                                               (this strip or the next)
+stall-count read against an increment          the read gives the count at one core cycle inside its
+                                               handshake; increments after that cycle show in the next
+                                               read
+stall-count write against an increment         the count is cleared at one core cycle inside the
+                                               handshake; increments after that cycle are counted
+credit returned in the cycle a beat takes one  the count is unchanged
+core reset in mid-handshake                    the request waits and is carried out after the core
+                                               leaves reset, then acknowledged
+register port reset in mid-handshake           ``reg_ack`` drops; a commit or clear may or may not have
+                                               taken effect in the core; the next request is served
+core reset in mid-traffic                      beats in the pipeline are lost, credits return to 16,
+                                               the next beat is the first of a strip; ``cost_ready``
+                                               stays low during the reset
+register port reset in mid-traffic             the core continues with its sets and its traffic
+access in the first cycle after a reset ends   taken: ``reg_req`` raised in the first ``reg_clk`` cycle
+                                               after ``reg_rst_n`` rises is acknowledged as usual;
+                                               a beat offered in the first ``clk`` cycle after ``rst_n``
+                                               rises transfers when ``cost_ready`` rises, within 4 cycles
+=============================================  ==========================================================
+
+A core reset returns the core's sets to the reset values (P1 8, P2 96, W 256,
+R 64) while the register port keeps its own values, so after a core reset the
+set must be committed again.

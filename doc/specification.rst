@@ -1,0 +1,316 @@
+==========================
+sgm_engine specification
+==========================
+
+The engine aggregates census matching cost along three paths of semi-global
+matching: the top-down vertical path and the two downward diagonals. It works on
+image strips of up to 256 columns with 32 disparities and emits, for every pixel
+and disparity, the sum of the three path costs. Horizontal paths and disparity
+selection belong to the selector block that takes the sums. Two engines sit on
+the chip, one for each stereo camera pair, and each is fed by its own census
+block.
+
+The block is ``sgm_engine`` in IHP SG13G2. The core clock runs at 7.5 ns
+(133.3 MHz) and the register port at 20 ns. It holds twelve 256 x 64 path
+memories and one 256 x 32 minima memory, placed flat with about 31,000 cells.
+
+This document is the reference for the RTL, the reference model and the
+testbench. The port and register behaviour is detailed in the interface
+description (``interface.rst``).
+
+Recurrence
+==========
+
+For a path with predecessor pixel p-r in the row above, the textbook form is::
+
+    L(d) = C(d) + min(Lp(d), Lp(d-1) + P1, Lp(d+1) + P1, Mp + P2) - Mp
+
+where C is the pixel's 5-bit census cost, Lp the predecessor's path vector and
+Mp the minimum of Lp over all 32 disparities. Lp(-1) and Lp(32) are left out of
+the minimum. The engine computes the same values as::
+
+    u(d) = C(d) + min(Lp(d), Lp(d-1) + P1, Lp(d+1) + P1)
+    L(d) = min(u(d) - Mp, C(d) + P2)
+    M    = min(U - Mp, Cmin + P2)
+
+with U the minimum of u(d) and Cmin the minimum of C(d) over all 32
+disparities. The two forms agree because Lp(d) >= Mp for every d, so Mp enters
+only one subtract-and-compare stage late in the pipeline. The reference model
+checks the identity on random data.
+
+We use these value ranges:
+
+- Costs are 5 bits (0 to 31), u(d) is 9 bits (at most 286), path values are 8
+  bits and sums are 10 bits (at most 765).
+- L(d) <= C(d) + P2, so P2 is limited to 224. P1 takes any 8-bit value. P1
+  below P2 is the usual setting, and other values follow the same recurrence.
+- A path restarts (L = C, M = Cmin) in the first row of a strip, at column 0
+  for the upper-left diagonal, and at the last column of the strip for the
+  upper-right diagonal.
+
+The predecessors are:
+
+=====================  ==================  ===============
+path                   predecessor         abbreviation
+=====================  ==================  ===============
+vertical               (row-1, x)          V
+upper-left diagonal    (row-1, x-1)        UL
+upper-right diagonal   (row-1, x+1)        UR
+=====================  ==================  ===============
+
+The sum of pixel (row, x) at disparity d is S(d) = L_V(d) + L_UL(d) + L_UR(d).
+
+Strips, lanes and beats
+=======================
+
+A strip is W columns by R rows, with W from 16 to 256 and R from 1 to 1024.
+``LANES`` lanes (4 in this revision) work consecutive rows. Each lane handles
+one group of 8 disparities of one pixel per cycle, so a pixel takes 4 cycles,
+and lane k runs 8 cycles (two pixels) behind lane k-1. A lane that finishes a
+row continues at column 0 of the row ``LANES`` further down, so bands of
+``LANES`` rows follow each other without a gap.
+
+A beat is one transfer on the cost port and one on the sum port. A strip takes
+N beats::
+
+    B = ceil(R / LANES)
+    N = 4 * W * B + 8 * (LANES - 1)
+
+In beat s (0 to N-1) of a strip, lane k works on the slot s' = s - 8k. The slot
+carries a pixel when 0 <= s' < 4WB and the row is below R, and then::
+
+    band   b   = s' div (4W)
+    row    r   = LANES * b + k
+    column x   = (s' mod 4W) div 4
+    group  g   = s' mod 4       (disparities 8g to 8g+7)
+
+Slots that carry no pixel (fill at the start of a strip, drain at its end, rows
+at or past R in the last band) are ignored at the input and give zero sums. The
+group g is the same in every lane of a beat, since the lane offset is a
+multiple of 4.
+
+At four lanes the engine retires one pixel per beat. A strip of R rows, with R
+a multiple of 4, delivers W R pixels in W R + 24 beats, which is 0.977 pixels
+per cycle at W = 256 and R = 4 and better for taller strips.
+
+Pipeline
+========
+
+Every stage after the input register moves on one signal, ``advance``. When
+``advance`` is low all of them hold, in every lane, and so do the memory reads
+and the lane-to-lane bypass. The stages are:
+
+=====  ==================  =====================================================
+stage  register            contents
+=====  ==================  =====================================================
+1      input register      cost beat and its valid bit; loads on ``cost_valid``
+                           and ``cost_ready``, outside the ``advance`` gate
+2      transport           costs of every lane with the slot's tags (valid,
+                           first row, column 0, last column, group); P1 and P2
+                           of the strip; lane 0's selected read data
+3      u                   u(d) of each path; C(d); group minimum of C
+4      U                   running minimum U of each path and running Cmin over
+                           the groups of the pixel; u(d) and C(d) carried
+5      L                   L(d) of each path; M of each path, loaded with group 3
+6      sum                 three-path sums of each lane
+7      output register     ``sum_data``; ``sum_valid`` is a separate flop
+=====  ==================  =====================================================
+
+A beat transferred on the cost port in cycle c is presented on the sum port in
+cycle c+7 when no stall intervenes. A stall adds its cycles to that latency.
+
+Upper-right window
+------------------
+
+Lane k at (x, g) needs, in its u stage, lane k-1's L of group g+1 of column
+x+1 (for Lp(8g+8)), and in its L stage for group 0, lane k-1's M of column
+x+1. Lane k-1 started that pixel 4 beats earlier. With the stages above both
+arrive with no cycle to spare: lane k-1's L register holds (x+1, g+1) in the
+cycle in which lane k's u stage computes (x, g), and lane k-1's M register is
+loaded with M(x+1) at the edge on which lane k's (x, 0) enters stage 4. No
+register can be added between stages 3 and 5.
+
+The bypass from lane k-1 to lane k therefore carries, for each path, the L
+register itself (group g+1), its value one beat before (group g) and the
+disparity 8g-1 of the value two beats before (group g-1):
+
+========  ===================  ==============================  ================
+path      predecessor column   delay of L behind lane k-1's    delay of M
+                               L register (beats)
+========  ===================  ==============================  ================
+UR        x+1                  0, 1, 2                         0
+V         x                    4, 5, 6                         4
+UL        x-1                  8, 9, 10                        8
+========  ===================  ==============================  ================
+
+Each delay counts advances, not cycles. Lp(-1) (group 0) and Lp(32) (group 3)
+are not used.
+
+Path memories
+=============
+
+Twelve 256 x 64 single-port macros hold the last lane's L vectors, four banks
+for each path, banked by column modulo 4. Column x, group g of a path lives in
+bank x mod 4 at word address 4 (x div 4) + g, with disparity 8g+j in bits
+[8j+7:8j]. The 256 x 32 minima macro holds the three M values of column x at
+address x: V in bits [7:0], UL in [15:8], UR in [23:16], and zero in [31:24].
+
+Reads for lane 0
+----------------
+
+Lane 0 takes its predecessors from the memories, which the last lane wrote
+one band earlier. At the advance that moves beat s into stage 2, each path
+memory reads the word of lane 0's band position p = s + 3 + o, with o = 0 for
+V, -4 for UL and +4 for UR (band position p means band p div 4W, column
+(p mod 4W) div 4, group p mod 4). The macro output is captured at the next
+advance beside the macro, and the bank is selected into a register at the
+advance after that, so that when beat s enters stage 2 the select register
+holds the word of group g+1. The previous two select values give groups g and
+g-1, as in the bypass.
+
+The minima macro reads column x+1 at the advance that moves lane 0's slot (x,
+0) into stage 2. Its output is captured at the next advance and moved into
+lane 0's UR minimum register at the advance after that, which is the one on
+which (x, 0) enters stage 4. The V and UL minima follow 4 and 8 advances later.
+
+A read is made only for bands 1 onwards of a strip and only where the column
+exists, because band 0 starts every path afresh in lane 0. A read is made only
+on an advance, and each macro keeps its last output between reads, so a hold
+needs no repeated read.
+
+Write-back
+----------
+
+The last lane's L registers and M registers feed a write-back queue of nine
+stages, Q1 to Q9. The queue shifts on every advance and on every cycle of a
+bank hold, and on no other cycle. Q1 takes the last lane's L and M registers
+with a valid bit that says whether they were loaded by the last advance and
+hold a pixel. The entry loaded into the L register at an advance is written to
+its path macros at the tenth queue shift after that advance (from Q9), and its
+M values, taken with group 3, are written to the minima macro at the ninth
+shift (from Q8). Each entry carries its bank tag and word address.
+
+The cycle model in ``model/schedule.py`` replays the read and write streams of
+a strip. For every width that is a multiple of 4, and with any pattern of input
+gaps and credit holds, no bank is read and written at the same edge, because
+the queue moves with the reads. It finds no read-after-write hazard down to
+W = 16: the last lane writes a word at least 20 advances before lane 0 reads
+it.
+
+Widths that are not a multiple of 4 shift the bank sequence at each row wrap,
+and a read can then meet a queued write to the same bank. The hold decision
+sees this one cycle ahead and holds (a bank hold). During a bank hold the queue
+drains without new entries, and the hold lasts until the queue is empty, after
+which reads and writes are in their steady relation again. At W = 254 this
+costs about 10 cycles a band.
+
+Hold decision
+=============
+
+There is one decision per cycle::
+
+    advance = (input register valid or flushing) and credit available and not bank hold
+
+- ``flushing`` is high from the transfer of a strip's last beat until that
+  beat reaches the output register, so the pipeline empties with the input
+  idle. Beats of the next strip may enter meanwhile.
+- ``credit available`` means that the credit count is at least 1.
+- ``bank hold`` is as described under write-back.
+
+All the decision's inputs are registers. It drives every lane's clock-gate
+enables, the macro enables, the write-back queue, the ``cost_ready`` flop and
+the credit counter. Restructurings of this loop are recorded in
+``hold_loop.rst``.
+
+``cost_ready`` is a flop. It is set for the next cycle when a credit will be
+available and no bank hold will be due in that cycle, whatever the input
+register's valid bit. Both are known one cycle ahead. A beat in the input
+register therefore always advances in the next cycle, and no beat is lost or
+overwritten.
+
+A stall is a cycle with ``advance`` low while stages 1 to 6 hold at least one
+beat of a strip (fill and drain slots included, flush bubbles not). An empty
+input register in mid-strip is a stall, because the lanes must stay in step.
+
+Credits and output
+==================
+
+The credit counter starts at 16, the selector's buffer, after a core reset.
+Each beat presented with ``sum_valid`` takes one credit, at the edge that loads
+the output register. In this revision ``sum_credit[0]`` returns one credit in
+each cycle in which it is high, and the next cycle's count includes it, so a
+credit returned in the cycle in which a beat takes one leaves the count
+unchanged. The count never exceeds 16: a return at 16 is ignored. The counter
+has the width that the two-bit credit return of the ECO revision needs.
+
+``sum_valid`` is a flop outside the clock gates, loaded in every cycle with
+``advance`` and the valid bit of the beat leaving stage 6. It is high for
+exactly one cycle for each beat. ``sum_data`` holds its value between beats.
+Flush bubbles leave with ``sum_valid`` low and take no credit.
+
+Configuration
+=============
+
+The register port holds P1, P2, the strip width and the row count. The four
+form one set. Writing the row count commits the set to the core, where it
+waits and applies at the next strip start, which is the transfer of the first
+beat of a strip. A later commit replaces a set that is still waiting. P1 and P2
+then travel with the strip through the pipeline, so that the previous strip's
+last pixels keep their own values.
+
+The set crosses from ``reg_clk`` to ``clk`` as one transfer: the data is held
+on the register side while a request crosses through a two-flop synchronizer,
+and the core's acknowledge returns the same way. The stall count crosses back
+as a held snapshot on the same kind of handshake.
+
+Resets
+======
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
+low, asserted asynchronously and released through a two-flop reset synchronizer
+in their own domain. In test mode the pins drive the flops directly.
+
+- A core reset empties the pipeline, the write-back queue and the flush state,
+  sets the credit count to 16, clears the stall count and returns the core's
+  current and waiting sets to the reset values of the registers. The register
+  port keeps its register values. ``cost_ready`` and ``sum_valid`` are low
+  while the core is in reset. After it the next beat is the first beat of a
+  strip.
+- A register port reset returns the registers to their reset values and drops
+  ``reg_ack``, which stays low during the reset. The core keeps its sets, its
+  counters and its traffic.
+- A handshake between the domains recovers from a reset of either side. A
+  request that the core had not acknowledged when it was reset is carried out
+  after the core leaves reset. A request abandoned by a register port reset
+  has either been carried out by the core or not, and the port waits until
+  the core side is idle before it starts the next one.
+
+Modes and clocks
+================
+
+=======  ===========  =============  =====================  ==========
+mode     ``scan_en``  ``test_mode``  clocks                 period
+=======  ===========  =============  =====================  ==========
+func     0            0              ``clk``                7.5 ns
+func     0            0              ``reg_clk``            20 ns
+shift    1            1              ``clk``, ``reg_clk``   40 ns
+=======  ===========  =============  =====================  ==========
+
+``reg_clk`` is asynchronous to ``clk``.
+
+Every register group that ``advance`` controls sits behind a clock gate
+(``sgm_clock_gate``), whose test enable is ``scan_en``. Full scan uses 8
+chains, 7 on ``clk`` and 1 on ``reg_clk``. No chain mixes domains or ends on a
+synchronizer's first stage.
+
+ECO provisions
+==============
+
+``sum_credit[1]`` and ``sum_pause`` are inputs of this revision and are not
+read. The ECO revision widens the credit return to two bits (0 to 3 credits a
+cycle) and adds a registered pause, which holds issue in the cycle after
+``sum_pause`` rises. Its ``cost_ready`` rule is this revision's rule and not
+``sum_pause`` in the same cycle, so that a beat taken in the cycle in which the
+pause rises is never overwritten. In this revision the hold-decision paths and
+the path from ``sum_credit[0]`` to the ``cost_ready`` flop keep at least 0.3 ns
+of setup slack at the slow corner.
