@@ -1,4 +1,3 @@
-
 import argparse
 import random
 import sys
@@ -40,7 +39,7 @@ def reads_for_beat(beat, width, rows):
     return reads
 
 
-def simulate(width, rows, gap_rate=0.0, seed=1, write_shift=PATH_WRITE_SHIFT):
+def simulate(width, rows, gap_rate=0.0, seed=1, write_shift=PATH_WRITE_SHIFT, free_running=False):
     """Return bank holds, input gaps, cycles, the least read-after-write margin and hazards."""
     generator = random.Random(seed)
     bands = -(-rows // LANES)
@@ -65,14 +64,14 @@ def simulate(width, rows, gap_rate=0.0, seed=1, write_shift=PATH_WRITE_SHIFT):
                     conflict = True
                 if entry["kind"] == "path" and path != "minima" and bank == entry["bank"]:
                     conflict = True
-        bank_hold = conflict or draining
+        bank_hold = conflict or (draining and not free_running)
         offered = generator.random() >= gap_rate
         advance = offered and not bank_hold
         if not bank_hold and not offered:
             gaps += 1
         if bank_hold:
             bank_holds += 1
-        if advance or bank_hold:
+        if advance or bank_hold or free_running:
             for entry in due:
                 written[(entry["kind"], entry["row"], entry["position"])] = beat
             queue = [dict(entry, shifts=entry["shifts"] - 1) for entry in queue if entry["shifts"] > 1]
@@ -116,14 +115,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rows", type=int, default=16)
     parser.add_argument("--write-shift", type=int, default=PATH_WRITE_SHIFT)
+    parser.add_argument("--free-running-queue", action="store_true",
+                        help="shift the queue in every cycle and hold only for the clashing write")
     arguments = parser.parse_args()
     failures = 0
     for width in (16, 17, 64, 100, 128, 252, 254, 255, 256):
         for gap_rate in (0.0, 1 / 16, 1 / 4):
-            result = simulate(width, arguments.rows, gap_rate, write_shift=arguments.write_shift)
+            result = simulate(width, arguments.rows, gap_rate, write_shift=arguments.write_shift,
+                              free_running=arguments.free_running_queue)
             print(f"width {width:3d} gaps {gap_rate:.3f}: bank holds {result['bank_holds']:5d}, "
                   f"input gaps {result['gaps']:5d}, least read-after-write margin "
-                  f"{result['least_margin']} beats, hazards {result['hazards']}")
+                  f"{result['least_margin']} beats, hazards {result['hazards']}, "
+                  f"{width * arguments.rows / result['cycles']:.3f} pixels per cycle")
             if result["hazards"]:
                 failures += 1
             if width % 4 == 0 and result["bank_holds"]:
