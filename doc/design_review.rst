@@ -111,7 +111,7 @@ reviews of changes to the architecture.
      - The plan's write-back queue shifts in every cycle. Any hold that is not
        a bank hold (an input gap, no credit) then moves the writes against the
        reads. At width 256 with random input gaps at a rate of 1 in 16 the
-       schedule model (``--free-running-queue --rows 8``) gives 860 bank
+       schedule model (``--free-running-queue --rows 8``) gives 858 bank
        holds in a 256 x 8 strip and 0.67 pixels per cycle, below the census
        rate of 15/16.
      - The queue shifts on ``advance`` and during bank holds only, so reads

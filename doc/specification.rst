@@ -173,8 +173,13 @@ The minima macro reads column x+1 at the advance that moves lane 0's slot (x,
 lane 0's UR minimum register at the advance after that, which is the one on
 which (x, 0) enters stage 4. The V and UL minima follow 4 and 8 advances later.
 
-A read is made only for bands 1 onwards of a strip and only where the column
-exists, because band 0 starts every path afresh in lane 0. A read is made only
+The minima macro reads column 0 of the next band in place of column W at the
+last column of a band.
+
+A read is made only for bands 1 onwards of a strip, because band 0 starts
+every path afresh in lane 0. The upper-left words of column W-1 and the
+upper-right words of column 0 are not read, because they would serve a
+restart. A read is made only
 on an advance, and each macro keeps its last output between reads, so a hold
 needs no repeated read.
 
@@ -213,7 +218,10 @@ There is one decision per cycle::
 
 - ``flushing`` is high from the transfer of a strip's last beat until that
   beat reaches the output register, so the pipeline empties with the input
-  idle. Beats of the next strip may enter meanwhile.
+  idle. Beats of the next strip may enter meanwhile, and the first of them
+  ends the flush. From then on an empty input register is a stall again,
+  because a bubble between two beats of one strip would put its lanes out of
+  step.
 - ``credit available`` means that the credit count is at least 1.
 - ``bank hold`` is as described under write-back.
 
@@ -222,11 +230,16 @@ enables, the macro enables, the write-back queue, the ``cost_ready`` flop and
 the credit counter. Restructurings of this loop are recorded in
 ``hold_loop.rst``.
 
-``cost_ready`` is a flop. It is set for the next cycle when a credit will be
-available and no bank hold will be due in that cycle, whatever the input
-register's valid bit. Both are known one cycle ahead. A beat in the input
-register therefore always advances in the next cycle, and no beat is lost or
-overwritten.
+``cost_ready`` is a flop. It is high in a cycle in which a credit is available
+and no bank hold is due, whatever the input register's valid bit, and both are
+predicted one cycle ahead. The engine advances in every cycle in which
+``cost_ready`` is high and it holds a beat, so the decision reduces to::
+
+    advance = (input register valid or flushing) and cost_ready
+
+A beat taken in a cycle with ``cost_ready`` high advances in the next cycle,
+or waits in the input register while ``cost_ready`` is low. No new beat is
+taken in that time, so no beat is lost or overwritten.
 
 A stall is a cycle with ``advance`` low while stages 1 to 6 hold at least one
 beat of a strip (fill and drain slots included, flush bubbles not). An empty

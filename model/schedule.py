@@ -26,14 +26,16 @@ def reads_for_beat(beat, width, rows):
         column = (position % (4 * width)) // 4
         if band < 1 or band >= bands:
             continue
-        if path == "upper_left" and column == 0:
+        if path == "upper_left" and column == width - 1:
             continue
-        if path == "upper_right" and column == width - 1:
+        if path == "upper_right" and column == 0:
             continue
         reads.add((path, column % 4))
     if beat % 4 == 0:
         band = beat // (4 * width)
         column = (beat % (4 * width)) // 4 + 1
+        if column == width:
+            band, column = band + 1, 0
         if 1 <= band < bands and column < width:
             reads.add(("minima", 0))
     return reads
@@ -84,7 +86,7 @@ def simulate(width, rows, gap_rate=0.0, seed=1, write_shift=PATH_WRITE_SHIFT, fr
                 if position < 0 or band < 1 or band >= bands:
                     continue
                 column = (position % (4 * width)) // 4
-                if (path == "upper_left" and column == 0) or (path == "upper_right" and column == width - 1):
+                if (path == "upper_left" and column == width - 1) or (path == "upper_right" and column == 0):
                     continue
                 row = LANES * band - 1
                 key = ("path", row, position % (4 * width))

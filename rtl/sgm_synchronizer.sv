@@ -1,0 +1,23 @@
+// Two-flop synchronizer for a level signal.
+module sgm_synchronizer #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic first_stage;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage <= RESET_VALUE;
+      data_out <= RESET_VALUE;
+    end else begin
+      first_stage <= data_in;
+      data_out <= first_stage;
+    end
+  end
+
+endmodule
