@@ -53,6 +53,7 @@ module sgm_engine #(
   logic [40*LANES-1:0]  cost_register;
   logic [LANES-1:0]     lane_advance;
   logic [LANES-1:0]     lane_output_load;
+  logic [LANES-1:0]     lane_first_row;
   logic [3:0]           memory_advance;
   logic [3:0]           memory_queue_shift;
   logic [LANES-1:0]     slot_valid;
@@ -175,6 +176,9 @@ module sgm_engine #(
   end
 
   // LANES
+  // Only lane 0 starts a strip's first row.
+  assign lane_first_row = {{(LANES-1){1'b0}}, first_row};
+
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     sgm_lane u_datapath (
       .clk                       (clk),
@@ -184,7 +188,7 @@ module sgm_engine #(
       .output_load               (lane_output_load[lane]),
       .cost                      (cost_register[40*lane +: 40]),
       .slot_valid                (slot_valid[lane]),
-      .first_row                 (lane == 0 ? first_row : 1'b0),
+      .first_row                 (lane_first_row[lane]),
       .column_zero               (column_zero[lane]),
       .column_last               (column_last[lane]),
       .group                     (group),

@@ -39,7 +39,8 @@ module sgm_lane (
   logic [39:0] cost_stage2;
   logic [39:0] cost_stage3;
   logic [39:0] cost_stage4;
-  logic [7:0]  penalty_small_stage2;
+  logic [71:0] cost_step_stage2;
+  logic [71:0] cost_ceiling_stage4;
   logic [7:0]  penalty_large_stage2;
   logic [7:0]  penalty_large_stage3;
   logic [7:0]  penalty_large_stage4;
@@ -85,8 +86,10 @@ module sgm_lane (
   // TRANSPORT STAGE
   always_ff @(posedge pipeline_clk) begin
     cost_stage2 <= cost;
-    penalty_small_stage2 <= penalty_small;
     penalty_large_stage2 <= penalty_large;
+    for (int disparity = 0; disparity < 8; disparity++) begin
+      cost_step_stage2[9*disparity +: 9] <= {4'd0, cost[5*disparity +: 5]} + {1'b0, penalty_small};
+    end
   end
 
   always_ff @(posedge pipeline_clk or negedge reset_n) begin
@@ -104,12 +107,28 @@ module sgm_lane (
   end
 
   // COST MINIMUM
+  logic [3:0][4:0] cost_pair_minimum;
+  logic [1:0][4:0] cost_quad_minimum;
+
   always_comb begin
-    cost_minimum = cost_stage2[4:0];
-    for (int disparity = 1; disparity < 8; disparity++) begin
-      if (cost_stage2[5*disparity +: 5] < cost_minimum) begin
-        cost_minimum = cost_stage2[5*disparity +: 5];
+    for (int pair = 0; pair < 4; pair++) begin
+      if (cost_stage2[5*(2*pair+1) +: 5] < cost_stage2[5*(2*pair) +: 5]) begin
+        cost_pair_minimum[pair] = cost_stage2[5*(2*pair+1) +: 5];
+      end else begin
+        cost_pair_minimum[pair] = cost_stage2[5*(2*pair) +: 5];
       end
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      if (cost_pair_minimum[2*quad+1] < cost_pair_minimum[2*quad]) begin
+        cost_quad_minimum[quad] = cost_pair_minimum[2*quad+1];
+      end else begin
+        cost_quad_minimum[quad] = cost_pair_minimum[2*quad];
+      end
+    end
+    if (cost_quad_minimum[1] < cost_quad_minimum[0]) begin
+      cost_minimum = cost_quad_minimum[1];
+    end else begin
+      cost_minimum = cost_quad_minimum[0];
     end
   end
 
@@ -120,6 +139,9 @@ module sgm_lane (
     cost_minimum_stage3 <= cost_minimum;
     penalty_large_stage3 <= penalty_large_stage2;
     penalty_large_stage4 <= penalty_large_stage3;
+    for (int disparity = 0; disparity < 8; disparity++) begin
+      cost_ceiling_stage4[9*disparity +: 9] <= {4'd0, cost_stage3[5*disparity +: 5]} + {1'b0, penalty_large_stage3};
+    end
     if (group_stage3 == 2'd0 || cost_minimum_stage3 < cost_minimum_stage4) begin
       cost_minimum_stage4 <= cost_minimum_stage3;
     end
@@ -148,12 +170,12 @@ module sgm_lane (
     .cost                      (cost_stage2),
     .group                     (group_stage2),
     .restart                   (restart_stage2[VERTICAL]),
-    .penalty_small             (penalty_small_stage2),
+    .cost_step                 (cost_step_stage2),
     .predecessor_next_low      (predecessor_next_low[VERTICAL]),
     .predecessor_current       (predecessor_current[VERTICAL]),
     .predecessor_previous_high (predecessor_previous_high[VERTICAL]),
     .cost_stage4               (cost_stage4),
-    .penalty_large_stage4      (penalty_large_stage4),
+    .cost_ceiling_stage4       (cost_ceiling_stage4),
     .predecessor_minimum       (predecessor_minimum[VERTICAL]),
     .partial_stage3            (partial_stage3[VERTICAL]),
     .restart_stage4            (restart_stage4[VERTICAL]),
@@ -166,12 +188,12 @@ module sgm_lane (
     .cost                      (cost_stage2),
     .group                     (group_stage2),
     .restart                   (restart_stage2[UPPER_LEFT]),
-    .penalty_small             (penalty_small_stage2),
+    .cost_step                 (cost_step_stage2),
     .predecessor_next_low      (predecessor_next_low[UPPER_LEFT]),
     .predecessor_current       (predecessor_current[UPPER_LEFT]),
     .predecessor_previous_high (predecessor_previous_high[UPPER_LEFT]),
     .cost_stage4               (cost_stage4),
-    .penalty_large_stage4      (penalty_large_stage4),
+    .cost_ceiling_stage4       (cost_ceiling_stage4),
     .predecessor_minimum       (predecessor_minimum[UPPER_LEFT]),
     .partial_stage3            (partial_stage3[UPPER_LEFT]),
     .restart_stage4            (restart_stage4[UPPER_LEFT]),
@@ -184,12 +206,12 @@ module sgm_lane (
     .cost                      (cost_stage2),
     .group                     (group_stage2),
     .restart                   (restart_stage2[UPPER_RIGHT]),
-    .penalty_small             (penalty_small_stage2),
+    .cost_step                 (cost_step_stage2),
     .predecessor_next_low      (predecessor_next_low[UPPER_RIGHT]),
     .predecessor_current       (predecessor_current[UPPER_RIGHT]),
     .predecessor_previous_high (predecessor_previous_high[UPPER_RIGHT]),
     .cost_stage4               (cost_stage4),
-    .penalty_large_stage4      (penalty_large_stage4),
+    .cost_ceiling_stage4       (cost_ceiling_stage4),
     .predecessor_minimum       (predecessor_minimum[UPPER_RIGHT]),
     .partial_stage3            (partial_stage3[UPPER_RIGHT]),
     .restart_stage4            (restart_stage4[UPPER_RIGHT]),

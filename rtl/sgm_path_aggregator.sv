@@ -7,14 +7,14 @@ module sgm_path_aggregator (
   input  logic [39:0] cost,
   input  logic [1:0]  group,
   input  logic        restart,
-  input  logic [7:0]  penalty_small,
+  input  logic [71:0] cost_step,                  // C(d) + P1
   input  logic [7:0]  predecessor_next_low,       // Lp(8g+8)
   input  logic [63:0] predecessor_current,        // Lp(8g) to Lp(8g+7)
   input  logic [7:0]  predecessor_previous_high,  // Lp(8g-1)
 
   // STAGE 4
   input  logic [39:0] cost_stage4,
-  input  logic [7:0]  penalty_large_stage4,
+  input  logic [71:0] cost_ceiling_stage4,        // C(d) + P2
   input  logic [7:0]  predecessor_minimum,
 
   output logic [71:0] partial_stage3,
@@ -28,6 +28,8 @@ module sgm_path_aggregator (
   logic [63:0] path_cost_next;
 
   // U STAGE
+  // The neighbours are compared before the step is added, and C + P1 comes
+  // ready from stage 2, so that only one adder follows the bypass wires.
   always_comb begin
     for (int disparity = 0; disparity < 8; disparity++) begin
       logic [7:0] centre;
@@ -35,9 +37,9 @@ module sgm_path_aggregator (
       logic [7:0] right;
       logic       left_exists;
       logic       right_exists;
-      logic [8:0] left_step;
-      logic [8:0] right_step;
-      logic [7:0] best;
+      logic [7:0] neighbour;
+      logic [8:0] straight;
+      logic [9:0] stepped;
 
       centre = predecessor_current[8*disparity +: 8];
       if (disparity == 0) begin
@@ -55,17 +57,19 @@ module sgm_path_aggregator (
         right_exists = 1'b1;
       end
 
-      left_step = {1'b0, left} + {1'b0, penalty_small};
-      right_step = {1'b0, right} + {1'b0, penalty_small};
-      best = centre;
-      if (left_exists && left_step < {1'b0, best}) begin
-        best = left_step[7:0];
-      end
-      if (right_exists && right_step < {1'b0, best}) begin
-        best = right_step[7:0];
+      if (!left_exists || (right_exists && right < left)) begin
+        neighbour = right;
+      end else begin
+        neighbour = left;
       end
 
-      partial[9*disparity +: 9] = {4'd0, cost[5*disparity +: 5]} + {1'b0, best};
+      straight = {4'd0, cost[5*disparity +: 5]} + {1'b0, centre};
+      stepped = {1'b0, cost_step[9*disparity +: 9]} + {2'd0, neighbour};
+      if (stepped < {1'b0, straight}) begin
+        partial[9*disparity +: 9] = stepped[8:0];
+      end else begin
+        partial[9*disparity +: 9] = straight;
+      end
     end
   end
 
@@ -93,7 +97,7 @@ module sgm_path_aggregator (
 
       own_cost = cost_stage4[5*disparity +: 5];
       normalized = partial_stage4[9*disparity +: 9] - {1'b0, predecessor_minimum};
-      ceiling = {4'd0, own_cost} + {1'b0, penalty_large_stage4};
+      ceiling = cost_ceiling_stage4[9*disparity +: 9];
       if (restart_stage4) begin
         path_cost_next[8*disparity +: 8] = {3'd0, own_cost};
       end else if (normalized < ceiling) begin

@@ -17,12 +17,28 @@ module sgm_path_minimum (
   logic [8:0] ceiling;
 
   // GROUP MINIMUM
+  logic [3:0][8:0] pair_minimum;
+  logic [1:0][8:0] quad_minimum;
+
   always_comb begin
-    group_minimum = partial_stage3[8:0];
-    for (int disparity = 1; disparity < 8; disparity++) begin
-      if (partial_stage3[9*disparity +: 9] < group_minimum) begin
-        group_minimum = partial_stage3[9*disparity +: 9];
+    for (int pair = 0; pair < 4; pair++) begin
+      if (partial_stage3[9*(2*pair+1) +: 9] < partial_stage3[9*(2*pair) +: 9]) begin
+        pair_minimum[pair] = partial_stage3[9*(2*pair+1) +: 9];
+      end else begin
+        pair_minimum[pair] = partial_stage3[9*(2*pair) +: 9];
       end
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      if (pair_minimum[2*quad+1] < pair_minimum[2*quad]) begin
+        quad_minimum[quad] = pair_minimum[2*quad+1];
+      end else begin
+        quad_minimum[quad] = pair_minimum[2*quad];
+      end
+    end
+    if (quad_minimum[1] < quad_minimum[0]) begin
+      group_minimum = quad_minimum[1];
+    end else begin
+      group_minimum = quad_minimum[0];
     end
   end
 

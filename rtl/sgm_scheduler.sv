@@ -342,8 +342,8 @@ module sgm_scheduler #(
                          && read_wanted(index, counter_started[index], stepped_band[index],
                                         stepped_column[index], stepped_group[index],
                                         last_band, last_column);
-      bank_now[read] = counter_column[index][1:0];
-      bank_stepped[read] = stepped_column[index][1:0];
+      bank_now[read] = 2'(counter_column[index]);
+      bank_stepped[read] = 2'(stepped_column[index]);
     end
   end
 
