@@ -1,0 +1,74 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = sgm_engine
+export DESIGN_NICKNAME = sgm_engine
+export PLATFORM = ihp-sg13g2
+
+# SOURCES
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/sgm_engine_flow.sdc
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# MACROS
+# The SRAM views come from the PDK, whose Liberty gives the read data's
+# capacitance limit in the right unit.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# SYNTHESIS
+# ABC's area script maps for delay here and met the clock where the speed
+# script missed it. The buffers that ABC leaves are removed at the floorplan.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# The core height is the macro column's, and the width gives 53% utilization
+# for the synthesized cells with scan flops and the macros (the derivation is
+# in the specification's floorplan section).
+export DIE_AREA = 0 0 2286.72 1999.62
+export CORE_AREA = 10.08 11.34 2276.64 1988.28
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# The logic region west of the column starts about 41% full. A target of 60%
+# lets the placer cluster by connection and still leaves room for repair,
+# the clock tree and the ECO cells beside the scheduler.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+# Placement stays timing-driven, because the chains are stitched only after
+# it and so cannot upset it.
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/fences.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# REPAIR
+# Hold is repaired with 0.1 ns in hand, since a margin of a few tens of ps
+# left nothing at sign-off on this kit.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# RUN
+# The stock metrics report stalls on the free scan_en and test_mode pins.
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8
+export OR_SEED = 17

@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+if {[info exists ::env(REPORT_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
+
+# The functional mode as sign-off reads it, test pins held by case analysis.
+source $::env(CONSTRAINTS_DIR)/sgm_engine_func.sdc
+estimate_parasitics -placement
+
+# SUMMARY
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_wns -min -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+
+# WORST PATHS
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+    -format end -digits 3
+report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -scenes slow -from [get_ports {sum_credit[0]}] \
+    -format full_clock_expanded -fields {fanout} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3

@@ -1,0 +1,214 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK DOMAINS
+# Each scan flop belongs to the clock port that its clock pin traces back to,
+# through clock gates and buffers.
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            set input CLK
+        } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            set input A
+        } else {
+            utl::error FLW 910 "Clock net [$net getName] is driven by $master."
+        }
+        return [clock_root [[$inst findITerm $input] getNet]]
+    }
+    utl::error FLW 911 "Clock net [$net getName] has no driver."
+}
+
+set domains [dict create]
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend domains $domain $inst
+    dict set domain_of $inst $domain
+}
+foreach domain [dict keys $domains] {
+    if {$domain ni {clk reg_clk}} {
+        utl::error FLW 912 "Scan flops on unexpected clock $domain."
+    }
+}
+
+# FOLLOWERS
+# A flop whose output feeds only the data pin of another flop of its domain
+# (a synchronizer's first stage, or a delay line) is followed by that flop in
+# the chain. No chain then ends on a synchronizer's first stage, and the
+# first stage feeds nothing but its second.
+set follower [dict create]
+foreach inst [dict keys $domain_of] {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [lindex $loads 0]
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [dict exists $domain_of $next] && $next ne $inst
+        && [dict get $domain_of $next] eq [dict get $domain_of $inst]} {
+        dict set follower $inst $next
+    }
+}
+
+# RUNS
+# Flops joined by followers form runs that go into a chain whole.
+set led [dict create]
+dict for {inst next} $follower {
+    dict set led $next 1
+}
+set runs [dict create clk {} reg_clk {}]
+set visited [dict create]
+
+# The flops of a channel fence form one run that enters and leaves by the
+# channel's mouth: east along its upper half and back west along the lower.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outward {}
+    set back {}
+    foreach inst [$group getInsts] {
+        if {![dict exists $domain_of $inst]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$y >= $middle} {
+            lappend outward [list $x $inst]
+        } else {
+            lappend back [list $x $inst]
+        }
+        dict set visited $inst 1
+    }
+    set run {}
+    foreach item [concat [lsort -integer -index 0 $outward] [lsort -integer -decreasing -index 0 $back]] {
+        lappend run [lindex $item 1]
+    }
+    if {[llength $run]} {
+        dict lappend runs [dict get $domain_of [lindex $run 0]] $run
+    }
+}
+foreach pass {heads rest} {
+    dict for {inst domain} $domain_of {
+        if {[dict exists $visited $inst] || ($pass eq "heads" && [dict exists $led $inst])} {
+            continue
+        }
+        set run {}
+        while {![dict exists $visited $inst]} {
+            dict set visited $inst 1
+            lappend run $inst
+            if {![dict exists $follower $inst]} {
+                break
+            }
+            set inst [dict get $follower $inst]
+        }
+        dict lappend runs $domain $run
+    }
+}
+
+# CHAIN ORDER
+# Chains 0 to 6 take horizontal bands of the clk runs from north to south,
+# cut at equal flop counts, and chain 7 takes the reg_clk runs. Within a
+# chain the runs are visited column by column, down one column and up the
+# next.
+proc head_y {run} {
+    return [lindex [[lindex $run 0] getLocation] 1]
+}
+
+proc serpentine {runs column_width} {
+    set keyed {}
+    foreach run $runs {
+        lassign [[lindex $run 0] getLocation] x y
+        set column [expr {int($x / $column_width)}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $run]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered {*}[lindex $item 2]
+    }
+    return $ordered
+}
+
+set core_chains 7
+set core_runs [lsort -command {apply {{a b} {expr {[head_y $b] - [head_y $a]}}}} [dict get $runs clk]]
+set core_count [dict size [dict filter $domain_of value clk]]
+set bands [lrepeat $core_chains {}]
+set band 0
+set count 0
+foreach run $core_runs {
+    if {$count >= ($band + 1) * $core_count / double($core_chains) && $band < $core_chains - 1} {
+        incr band
+    }
+    lset bands $band [concat [lindex $bands $band] [list $run]]
+    incr count [llength $run]
+}
+lappend bands [dict get $runs reg_clk]
+
+set column_width [expr {50.0 * $dbu}]
+set chains {}
+foreach band $bands {
+    lappend chains [serpentine $band $column_width]
+}
+
+# STITCHING
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $previous
+    }
+    foreach inst $chain {
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+
+    # The RTL ties the scan outputs low until stitching.
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            set driver [$iterm getInst]
+            if {[string match sg13g2_tie* [[$driver getMaster] getName]]
+                && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $tied
+            }
+            break
+        }
+    }
+    $scan_out connect $previous
+
+    set domain [expr {$index < $core_chains ? "clk" : "reg_clk"}]
+    puts $report "chain $index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    utl::info FLW 913 "Scan chain $index on $domain: [llength $chain] flops."
+    incr index
+}
+close $report
