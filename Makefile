@@ -65,7 +65,10 @@ ci-flow:
 	$(ORFS) place
 
 ci:
-	signoff run signoff/sgm_engine.toml --only lock,design,bench
+	python3 model/sgm_model.py --self-test
+	python3 model/schedule.py
+	signoff run signoff/sgm_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	scripts/xcheck.sh
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan

@@ -327,3 +327,75 @@ cycle) and adds a registered pause, which holds issue in the cycle after
 pause rises is never overwritten. In this revision the hold-decision paths and
 the path from ``sum_credit[0]`` to the ``cost_ready`` flop keep at least 0.3 ns
 of setup slack at the slow corner.
+
+Floorplan
+=========
+
+The outline is set from the synthesized area and the macro column. The flow's
+synthesis before scan gave 2,375,443 um2 of cells and macros once scan flops
+replace the plain ones (the macros take 1,167,655 um2 of it). At the planned 53%
+the core needs 4,482,000 um2.
+
+The macro column sets the height. From north to south it holds the vertical
+banks 0 to 3, the upper-left banks 0 to 3, the minima macro and the upper-right
+banks 0 to 3. Each path forms two facing pairs (R0 above MX) around a pin
+channel, and the minima macro faces a narrower channel of its own:
+
+=================================  ========  ==========
+item                               count     height
+=================================  ========  ==========
+macros, 118.78 um each             13        1,544.14
+pair channels, 58.88 um            6         353.28
+minima channel, 28.64 um           1         28.64
+gaps between pair backs, 9.74 um   5         48.70
+column                                       1,974.76
+=================================  ========  ==========
+
+We round the column up to 523 rows of 3.78 um, so the core is 1,976.94 um
+high. The width that gives 53% is then 2,266.56 um (a whole number of
+0.48 um sites), and the die with its margins is 2,286.72 by 1,999.62 um.
+Channel and gap sizes are multiples of the row height, which is why they sit
+a little below the round figures of the plan.
+
+- The column stands against the east edge of the core, which has no pins. The
+  logic region west of it is about 1,480 um wide, cut into four lane stripes
+  with lane 0 next to the column.
+- A pair channel holds only the read capture of its two macros, with the
+  select between them in front of it, and the tie cells of the macro pins.
+  Each channel is an exclusive fence, so no other logic is placed there, and
+  the rows over the macros and in the gaps are removed.
+- Nets leave a channel only through its west mouth on Metal3 and Metal5,
+  about 270 tracks in a pair channel. One captured word (64 nets), the shared
+  write data (64 nets), two addresses and the enables leave a pair channel,
+  about 150 nets or 56% of the mouth. The floorplan check holds every mouth
+  to 60%.
+- Costs enter on the north edge above the lane stripes in lane order, and the
+  sums leave on the south edge in the same order, with ``sum_credit`` and
+  ``sum_pause`` in the middle of the south edge. Clocks, resets, the register
+  port and scan sit in the middle third of the west edge. No pin lies over
+  the macro column.
+- The placement density target is 0.60. The logic region starts about 41%
+  full, which leaves room for repair, the clock tree and the ECO's cells near
+  the scheduler.
+
+Signals route on Metal2 to Metal5. The macros block Metal1 to Metal4 over
+their bodies.
+
+Power grid
+==========
+
+Metal1 followpins carry the rows. TopMetal1 straps 4 um wide run north to
+south at a pitch of 100.8 um for each supply, and they are the block's supply
+pins. Metal5 straps 1.6 um wide run east to west at 52.92 um over the logic,
+which is about 6% of the Metal5 tracks. Over the macros a Metal5 grid of
+1.6 um straps every 20 um crosses the macros' Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!), and TopMetal2 is left to the chip.
+
+The static drop is judged with the chip's TopMetal2 straps feeding the
+TopMetal1 straps every 200 um along them, which the integration notes state.
+At the placed design's power (202 mW at the typical corner with an input
+activity of 20%, before the clock tree) the flow's grid analysis gives 0.64%
+on VDD and 1.10% on VSS, inside the 3% budget with room for the clock tree
+and for the chip's own share of the drop. The via stacks from Metal1 to
+TopMetal1 dominate. These figures come from the placement run and are
+estimates until the sign-off run measures the routed block.

@@ -3,8 +3,8 @@ set core [$block getCoreArea]
 
 # CHANNELS
 # A channel lies between a macro's pin edge and the next macro down the
-# column. Its fence holds the read capture of the macros that face it, the
-# first level of the bank select and the tie cells of the macro pins. The
+# column. Its fence holds the read capture of the macros that face it, with
+# the pair select in front of it, and the tie cells of the macro pins. The
 # fence is exclusive, so that only the planned nets leave by the mouth.
 set macros {}
 foreach inst [$block getInsts] {
@@ -64,7 +64,6 @@ proc tie_of {iterm} {
 
 # READ CAPTURE AND TIES
 set fences {}
-set capture_channel [dict create]
 set index 0
 foreach channel $channels {
     lassign $channel facing box
@@ -81,10 +80,28 @@ foreach channel $channels {
                 continue
             }
             foreach load [loads_of [$iterm getNet]] {
-                set flop [$load getInst]
-                if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+                set gate [$load getInst]
+                if {[string match sg13g2_sdf* [[$gate getMaster] getName]]} {
+                    set flops [list $gate]
+                } else {
+                    # The pair select between the two facing macros feeds the
+                    # capture flop.
+                    dict set members $gate 1
+                    set flops {}
+                    foreach output [$gate getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                            continue
+                        }
+                        foreach next [loads_of [$output getNet]] {
+                            if {[[$next getMTerm] getName] eq "D"
+                                    && [string match sg13g2_sdf* [[[$next getInst] getMaster] getName]]} {
+                                lappend flops [$next getInst]
+                            }
+                        }
+                    }
+                }
+                foreach flop $flops {
                     dict set members $flop 1
-                    dict set capture_channel [[$flop findITerm Q] getNet] $index
                     foreach tie [tie_of [$flop findITerm RESET_B]] {
                         dict set members $tie 1
                     }
@@ -94,33 +111,6 @@ foreach channel $channels {
     }
     lappend fences $members
     incr index
-}
-
-# FIRST SELECT LEVEL
-# Gates that combine at least two captured words of one channel and none of
-# another join that channel.
-set gates [dict create]
-dict for {net index} $capture_channel {
-    foreach load [loads_of $net] {
-        set gate [$load getInst]
-        if {![string match sg13g2_sdf* [[$gate getMaster] getName]]} {
-            dict set gates $gate 1
-        }
-    }
-}
-foreach gate [dict keys $gates] {
-    set owners {}
-    foreach input [$gate getITerms] {
-        if {[$input isInputSignal] && [dict exists $capture_channel [$input getNet]]} {
-            lappend owners [dict get $capture_channel [$input getNet]]
-        }
-    }
-    if {[llength $owners] >= 2 && [llength [lsort -unique $owners]] == 1} {
-        set index [lindex $owners 0]
-        set members [lindex $fences $index]
-        dict set members $gate 1
-        lset fences $index $members
-    }
 }
 
 # FENCES

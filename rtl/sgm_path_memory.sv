@@ -33,11 +33,10 @@ module sgm_path_memory (
   logic [63:0] queue_data [1:DEPTH];
 
   logic [3:0]  read_pending;
-  logic [1:0]  read_bank_captured;
-  logic [1:0]  read_bank_selected;
-  logic [3:0][63:0] capture;
-  logic [63:0] pair_low;
-  logic [63:0] pair_high;
+  logic        read_pair_captured;
+  logic        read_pair_selected;
+  logic [3:0][63:0] read_data;
+  logic [1:0][63:0] capture;                     // one word for each facing pair
   logic [63:0] select;
   logic [63:0] select_previous;
   logic [7:0]  select_previous_high;
@@ -92,8 +91,6 @@ module sgm_path_memory (
     logic        read;
     logic        write_due;
     logic        write;
-    logic        capture_clk;
-    logic [63:0] read_data;
 
     assign read = advance & read_enable & (read_column[1:0] == bank);
     assign write_due = queue_valid[DEPTH] & (queue_column[DEPTH][1:0] == bank);
@@ -107,41 +104,52 @@ module sgm_path_memory (
       .write_enable (write),
       .address      (write_due ? write_address : read_address),
       .write_data   (queue_data[DEPTH]),
-      .read_data    (read_data)
+      .read_data    (read_data[bank])
     );
+  end
+
+  // PAIR CAPTURE
+  // Banks 2p and 2p+1 face each other across one channel. The capture takes
+  // whichever of the two was read, so only one word leaves the channel.
+  for (genvar pair = 0; pair < 2; pair++) begin : u_pair
+    logic        capture_clk;
+    logic [63:0] word;
 
     sgm_clock_gate u_gate_capture (
       .clk         (clk),
-      .enable      (advance & read_pending[bank]),
+      .enable      (advance & (read_pending[2*pair] | read_pending[2*pair+1])),
       .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
 
     always_ff @(posedge capture_clk) begin
-      capture[bank] <= read_data;
+      if (read_pending[2*pair+1]) begin
+        word <= read_data[2*pair+1];
+      end else begin
+        word <= read_data[2*pair];
+      end
     end
+
+    assign capture[pair] = word;
   end
 
   // BANK SELECT
   always_ff @(posedge select_clk or negedge reset_n) begin
     if (!reset_n) begin
       read_pending <= 4'd0;
-      read_bank_captured <= 2'd0;
-      read_bank_selected <= 2'd0;
+      read_pair_captured <= 1'b0;
+      read_pair_selected <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         read_pending[bank] <= read_enable & (read_column[1:0] == 2'(bank));
       end
-      read_bank_captured <= read_column[1:0];
-      read_bank_selected <= read_bank_captured;
+      read_pair_captured <= read_column[1];
+      read_pair_selected <= read_pair_captured;
     end
   end
 
-  assign pair_low = read_bank_selected[0] ? capture[1] : capture[0];
-  assign pair_high = read_bank_selected[0] ? capture[3] : capture[2];
-
   always_ff @(posedge select_clk) begin
-    select <= read_bank_selected[1] ? pair_high : pair_low;
+    select <= capture[read_pair_selected];
     select_previous <= select;
     select_previous_high <= select_previous[63:56];
   end

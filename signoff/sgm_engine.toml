@@ -19,3 +19,86 @@ sdc = "constraints/sgm_engine_func.sdc"
 [[mode]]
 name = "shift"
 sdc = "constraints/sgm_engine_shift.sdc"
+
+# PORTS BEYOND THE LOCKED BUDGETS
+# Scan data follows its chain's clock in functional mode, where scan_en holds
+# the scan multiplexers on their functional input. In shift mode every
+# scan port has most of the 40 ns period.
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "test_mode"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cost_valid", "cost_data", "sum_credit", "sum_pause"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cost_ready", "sum_valid", "sum_data"]
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+load_ff = 10
+
+[[timing.port]]
+name = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata"]
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+# UNREAD PINS OF THIS REVISION
+[[allow]]
+what = "unread_input"
+names = ["sum_credit[1]", "sum_pause"]
+reason = "ECO pins of the base revision, tied off in its function and read only by the ECO"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the resets from the pins and bypasses the synchronizers"
