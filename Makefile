@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects/$(VARIANT)
 
 .PHONY: synth floorplan place cts route final gds views ci-flow ci \
-	timing-place check-floorplan signoff-early signoff clean-flow
+	timing-place timing-cts timing-route check-floorplan clock-latency \
+	pictures signoff-early signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -49,15 +50,49 @@ timing-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_3_place \
 		REPORT_STAGE=3_place
 
+timing-cts:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_4_cts \
+		REPORT_STAGE=4_cts REPORT_TREE_BUILT=1
+
+timing-route:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_5_1_grt \
+		REPORT_STAGE=5_1_grt REPORT_TREE_BUILT=1
+
 check-floorplan:
 	openroad -no_splash -python -exit scripts/check_floorplan.py \
 		$(RESULTS)/3_place.odb flow/config.mk
 
+clock-latency:
+	scripts/clock_latency.tcl $(RESULTS)/4_cts.odb
+
+# PICTURES
+PYTHON_EXE ?= python3
+PICTURE = $(PYTHON_EXE) flow/picture.py
+PICTURE_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+pictures: runs/placed.png runs/routed.png
+
+runs/placed.png: $(RESULTS)/3_place.odb
+	$(ORFS) 3_place.odb.def
+	$(PICTURE) $(RESULTS)/3_place.odb.def $@ $(PICTURE_VIEWS)
+
+runs/routed.png: $(RESULTS)/6_final.odb
+	$(PICTURE) $(RESULTS)/6_final.def $@ $(PICTURE_VIEWS)
+
 signoff-early:
 	signoff run signoff/sgm_engine.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
-signoff:
-	signoff run signoff/sgm_engine.toml
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did.
+signoff: gds
+	status=0; \
+	signoff run signoff/sgm_engine.toml -j 8 || status=1; \
+	openroad -no_splash -python -exit scripts/check_floorplan.py \
+		$(RESULTS)/6_final.odb flow/config.mk || status=1; \
+	scripts/clock_latency.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
+	XCHECK_BUILD=$(CURDIR)/build/xcheck_final scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
+	exit $$status
 
 # CI runs the flow through global placement and on to a legal placement,
 # so that the early sign-off and the floorplan check read a placed database.
@@ -69,6 +104,7 @@ ci:
 	python3 model/schedule.py
 	signoff run signoff/sgm_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 	scripts/xcheck.sh
+	scripts/port_trace.sh --check
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early
 	$(MAKE) --no-print-directory check-floorplan

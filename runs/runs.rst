@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the
+slow corner under the sign-off functional constraints (5% derates, 0.225 ns
+setup uncertainty). Before the clock tree the clocks are ideal and the
+parasitics are placement estimates. Hold is at the fast corner.
+
+=====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
+run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    DRC        area         record
+=====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
+1      c3b3ecb   synthesis       n/a          n/a       n/a         n/a         n/a        0.876 mm2    01_trial_synthesis_lanes
+2      c3b3ecb   placement       -4.139       -624.956  -0.539      not run     not run    53.0%        02_placement_minimum_trees
+3      758684b   placement       -0.351       -2.085    -0.251      not run     not run    53.0%        02_placement_minimum_trees
+4      758684b   placement       -0.026       -0.113    -0.292      not run     not run    53.02%       02_placement_minimum_trees
+=====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
+
+Area is the cell area without macros for a synthesis run and the utilization
+(cells with scan flops and macros over the core) for a placed run.
