@@ -14,6 +14,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 2      c3b3ecb   placement       -4.139       -624.956  -0.539      not run     not run    53.0%        02_placement_minimum_trees
 3      758684b   placement       -0.351       -2.085    -0.251      not run     not run    53.0%        02_placement_minimum_trees
 4      758684b   placement       -0.026       -0.113    -0.292      not run     not run    53.02%       02_placement_minimum_trees
+5      9f5c6cf   placement       -16.738      -14134    -0.321      not run     not run    52.38%       04_channel_mouths
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Area is the cell area without macros for a synthesis run and the utilization

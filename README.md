@@ -8,15 +8,60 @@ work four rows as a diagonal wavefront at one pixel per cycle. The block is
 built flat in IHP SG13G2 with twelve 256 x 64 path memories and one 256 x 32
 minima memory, at a 7.5 ns core clock and a 20 ns register-port clock.
 
-![placed layout](runs/placed.png)
-
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named in the last column, at the commits that the
+rows name. Placement figures are at the slow corner under
+the sign-off functional constraints with ideal clocks; nothing here comes from
+the whole sign-off run yet.
+
+| target | required | measured | state | run |
+|---|---|---|---|---|
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, WNS >= 0 | WNS -0.026 ns placed (RTL 758684b); -16.7 ns placed with the pair capture (RTL 9f5c6cf, run 5, not usable) | open: no routed sign-off yet | runs/02_placement_minimum_trees.rst |
+| hold at slow and fast | 50 ps uncertainty | -0.292 ns at the fast corner before the clock tree (run 4) | open | runs/runs.rst |
+| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | in the SDC, from the mean clock arrival | early sign-off: sdc, constrained and exceptions pass | open until the routed run | build/signoff/early |
+| clock insertion delay | at most 3.0 ns | no tree in a committed run yet | open | |
+| starting utilization | 53% | 52.38% at global placement (run 5) | met | scripts/check_floorplan.py |
+| static IR drop per rail | 3% | 0.64% VDD, 1.10% VSS (estimate before the clock tree) | open | doc/specification.rst, Power grid |
+| sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload) | met | signoff --only bench |
+| latency without stalls | at most 9 cycles | 7 (bench run workload) | met | signoff --only bench |
+| port trace of the restructured RTL | matches the frozen revision | trace committed, replayed in CI | met for the current RTL; RTL not frozen yet | scripts/port_trace.sh |
+| planned size | about 31,000 cells | 43,332 cells at four lanes (trial synthesis) | over the estimate | runs/01_trial_synthesis_lanes.rst |
+| ECO revision | signed off | not started | open | |
 
 ## Status
 
-STATUS_TEXT
+The block is not signed off. No whole `signoff run` has been made yet, and the
+layout stops at placement.
+
+Closed:
+
+- Specification, interface, review table and integration notes (doc/).
+- RTL of every unit at full size with four lanes, the reference model and the
+  testbench: `signoff run --only lock,design,bench,coverage,mutants` passes
+  (coverage 100% of lines and 98.8% of branches, mutants 30 of 30 and 17 of
+  20 in control logic). The three surviving control mutants are argued
+  equivalent in runs/03_mutants.rst.
+- The four-state reset check, the port trace replay and the scan shift
+  simulation (on the placed database) pass.
+- Constraints by mode. `signoff run --early` on the globally placed database
+  passes its sdc, constrained and exceptions checks.
+
+Open:
+
+- Placed timing. With RTL 758684b the flow placed the block at WNS -0.026 ns
+  (slow corner, ideal clocks). The pair capture of commit 9f5c6cf, which the
+  channel mouths need, was placed once (run 5), and detailed placement moved
+  5,036 cells out of the macro column and left WNS at -16.7 ns. The fence
+  handling in global placement is being reworked.
+- Channel mouths and keep-outs at global placement (signoff/pending, figures
+  in runs/04_channel_mouths.rst).
+- Clock tree, routing, GDS, the whole sign-off run, RTL freeze and the ECO
+  revision.
+- The locked planned size of 62,000 cells is twice the specification's
+  estimate of about 31,000; signoff/pending lists it.
+- A later session gets the build folder back with a new checkout, but the
+  flow still decides by file dates, so it reruns every stage then.
 
 ## Layout of the repository
 
