@@ -25,7 +25,20 @@ foreach upper [lrange $macros 0 end-1] lower [lrange $macros 1 end] {
     if {[$lower getOrient] eq "MX"} {
         lappend facing $lower
     }
-    set box [list [[$upper getBBox] xMin] [[$lower getBBox] yMax] [$core xMax] [[$upper getBBox] yMin]]
+    # The fence covers only the channel's rows. The row along each pin edge
+    # was removed, and a fence over it left the placer bins that it could
+    # never fill, so that the channel's placement did not converge.
+    set low [[$upper getBBox] yMin]
+    set high [[$lower getBBox] yMax]
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds xMax] > [[$upper getBBox] xMin] && [$bounds yMin] >= [[$lower getBBox] yMax]
+                && [$bounds yMax] <= [[$upper getBBox] yMin]} {
+            set low [expr {min($low, [$bounds yMin])}]
+            set high [expr {max($high, [$bounds yMax])}]
+        }
+    }
+    set box [list [[$upper getBBox] xMin] $low [$core xMax] $high]
     lappend channels [list $facing $box]
 }
 
@@ -124,5 +137,101 @@ foreach channel $channels members $fences {
         $group addInst $inst
     }
     utl::info FLW 920 "Channel $index fence holds [dict size $members] cells."
+    incr index
+}
+
+# CHANNEL PLACEMENT
+# The channel cells are placed here, each near the macro pins it serves, and
+# are held fixed through global placement (channels_fixed.tcl). Left to the
+# placer, the channel regions did not converge (GPL-0307) and the top level
+# was left overfull.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set index 0
+foreach channel $channels members $fences {
+    set box [lindex $channel 1]
+    set rows {}
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds xMax] > [lindex $box 0] && [$bounds yMin] >= [lindex $box 1]
+                && [$bounds yMax] <= [lindex $box 3]} {
+            lappend rows $row
+        }
+    }
+
+    # Targets: the mean of the macro pins on a cell's nets, or else of the
+    # targets of the channel cells that it connects to.
+    set targets [dict create]
+    foreach pass {macros neighbours} {
+        foreach inst [dict keys $members] {
+            if {[dict exists $targets $inst]} {
+                continue
+            }
+            set points {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set next [$other getInst]
+                    if {$pass eq "macros" && [[$next getMaster] isBlock]} {
+                        lappend points [pin_center $other]
+                    } elseif {$pass eq "neighbours" && [dict exists $targets $next]} {
+                        lappend points [dict get $targets $next]
+                    }
+                }
+            }
+            if {[llength $points]} {
+                set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+                dict set targets $inst [list $x $y]
+            }
+        }
+    }
+
+    # Each cell, taken from west to east, goes to the row where it lands
+    # nearest its target, after the cells already in that row.
+    set order {}
+    foreach inst [dict keys $members] {
+        if {![dict exists $targets $inst]} {
+            dict set targets $inst [list [lindex $box 0] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
+        }
+        lappend order [list [lindex [dict get $targets $inst] 0] $inst]
+    }
+    set next_free [dict create]
+    foreach row $rows {
+        dict set next_free $row [expr {max([[$row getBBox] xMin], [lindex $box 0])}]
+    }
+    foreach item [lsort -integer -index 0 $order] {
+        set inst [lindex $item 1]
+        lassign [dict get $targets $inst] target_x target_y
+        set width [[$inst getMaster] getWidth]
+        set best ""
+        foreach row $rows {
+            set bounds [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set x [expr {max([dict get $next_free $row], round($target_x) - $width / 2)}]
+            set x [expr {[$bounds xMin] + (($x - [$bounds xMin] + $site - 1) / $site) * $site}]
+            if {$x + $width > min([$bounds xMax], [lindex $box 2])} {
+                continue
+            }
+            set cost [expr {abs($x + $width / 2 - $target_x) + abs([$bounds yMin] - $target_y) / 2}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $row $x]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 922 "Channel $index has no room for [$inst getName]."
+        }
+        lassign $best cost row x
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [[$row getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        dict set next_free $row [expr {$x + $width}]
+    }
     incr index
 }

@@ -57,9 +57,44 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Placement stays timing-driven, because the chains are stitched only after
 # it and so cannot upset it.
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/channels_fixed.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/fences.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree as well, so leaf clusters hold
+# at most 8 sinks. With a buffer every 250 um and the clock on Metal4 and
+# Metal5 the latest sink sat at 2.5 ns at the slow corner, where a buffer
+# every 100 um and the platform's clock wire estimate gave 3.5 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/fences_lift.tcl
+# Timing is repaired after the tree in POST_CTS_TCL, once the port budgets
+# have been read again against the built tree. SDC_FILE is no longer set at
+# that stage, so the flow constraints are named here.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export REPAIR_SDC_FILE = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# The layer adjustments and the clock layers are read again before the
+# global route, since the placed database may have been made without them.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+# The last few overflows at the busiest mouth took more than the stock 30
+# rounds of rip-up and reroute (26 left after 30).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# Repair and antenna diodes are done in POST_GLOBAL_ROUTE_TCL, where new
+# cells can join their channel fences before legalization.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+
+# FILL
+# Plain fill only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # REPAIR
 # Hold is repaired with 0.1 ns in hand, since a margin of a few tens of ps

@@ -1,6 +1,7 @@
 # REPAIR
 # Repair runs once more on the legal placement, where the wires are known,
 # and the cells it adds are legalized with the channel fences in force.
+source $::env(FLOW_SCRIPTS)/channel_split.tcl
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup

@@ -1,12 +1,24 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {[info exists ::env(REPORT_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 
 # The functional mode as sign-off reads it, test pins held by case analysis.
+# The stage's own SDC is not read first, because OpenSTA can crash once an
+# input delay with a reference pin is replaced.
 source $::env(CONSTRAINTS_DIR)/sgm_engine_func.sdc
-estimate_parasitics -placement
+if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # SUMMARY
 report_wns -max -digits 3
