@@ -399,3 +399,22 @@ on VDD and 1.10% on VSS, inside the 3% budget with room for the clock tree
 and for the chip's own share of the drop. The via stacks from Metal1 to
 TopMetal1 dominate. These figures come from the placement run and are
 estimates until the sign-off run measures the routed block.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the west edge. The tree is built by the flow
+with leaf clusters of at most 8 sinks, which is the kit's fanout limit, and a
+buffer every 250 um on Metal4 and Metal5. Insertion delay must stay at or below
+3.0 ns at the slow corner over every sink, macro clock pins included, so that
+the clock-gate enables that ``advance`` drives stay reachable.
+``scripts/clock_latency.tcl`` measures it.
+
+The macros' clock arrival sits between two wishes. The read capture beside the
+macro wants the macro clocked early, because the read access takes 5.2 to
+5.4 ns of the cycle. The macro selects (``A_MEN``, ``A_REN``) come from the
+hold decision and want it late. In the trial tree the macros arrive at 1.84 to
+2.41 ns against 1.58 to 2.46 ns for the registers, which leaves 0.76 ns on the
+read capture and 1.06 ns on ``A_MEN``. We keep the tree's balanced arrival,
+because both sides have more than 0.7 ns. These figures are placement
+estimates (runs/05_backend_rework.rst).

@@ -15,7 +15,12 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 3      758684b   placement       -0.351       -2.085    -0.251      not run     not run    53.0%        02_placement_minimum_trees
 4      758684b   placement       -0.026       -0.113    -0.292      not run     not run    53.02%       02_placement_minimum_trees
 5      9f5c6cf   placement       -16.738      -14134    -0.321      not run     not run    52.38%       04_channel_mouths
+6      9f5c6cf   global route    +0.003       0.0       +0.100      26          not run    52.39%       05_backend_rework
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
+
+Run 6 is the trial build under build/backend with the scripts of commit
+60e5f59. Its timing is the flow's own report after the clock tree (flow SDC,
+estimated wires), and its overflow is that of global-route attempt 6.
 
 Area is the cell area without macros for a synthesis run and the utilization
 (cells with scan flops and macros over the core) for a placed run.

@@ -8,6 +8,12 @@ work four rows as a diagonal wavefront at one pixel per cycle. The block is
 built flat in IHP SG13G2 with twelve 256 x 64 path memories and one 256 x 32
 minima memory, at a 7.5 ns core clock and a 20 ns register-port clock.
 
+![placed layout](runs/placed.png)
+
+Placed layout of the trial build of run 6 (runs/05_backend_rework.rst): the
+macro column on the east edge with its six pair channels and the minima
+channel, and the four lane stripes west of it.
+
 ## Targets and results
 
 Figures come from the runs named in the last column, at the commits that the
@@ -17,10 +23,10 @@ the whole sign-off run yet.
 
 | target | required | measured | state | run |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, WNS >= 0 | WNS -0.026 ns placed (RTL 758684b); -16.7 ns placed with the pair capture (RTL 9f5c6cf, run 5, not usable) | open: no routed sign-off yet | runs/02_placement_minimum_trees.rst |
-| hold at slow and fast | 50 ps uncertainty | -0.292 ns at the fast corner before the clock tree (run 4) | open | runs/runs.rst |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, WNS >= 0 | -0.026 ns placed (RTL 758684b, run 4); -0.018 ns placed and +0.003 ns after the clock tree in the trial build of run 6 (RTL 9f5c6cf, flow 60e5f59, estimated wires) | open: not routed | runs/02_placement_minimum_trees.rst, runs/05_backend_rework.rst |
+| hold at slow and fast | 50 ps uncertainty | +0.100 ns after the clock tree (run 6, flow's report) | open: not routed | runs/05_backend_rework.rst |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | in the SDC, from the mean clock arrival | early sign-off: sdc, constrained and exceptions pass | open until the routed run | build/signoff/early |
-| clock insertion delay | at most 3.0 ns | no tree in a committed run yet | open | |
+| clock insertion delay | at most 3.0 ns | 1.58 to 2.46 ns, macros 1.84 to 2.41 ns (run 6, placement estimate) | open until measured on the routed block | scripts/clock_latency.tcl |
 | starting utilization | 53% | 52.38% at global placement (run 5) | met | scripts/check_floorplan.py |
 | static IR drop per rail | 3% | 0.64% VDD, 1.10% VSS (estimate before the clock tree) | open | doc/specification.rst, Power grid |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload) | met | signoff --only bench |
@@ -49,14 +55,19 @@ Closed:
 
 Open:
 
-- Placed timing. With RTL 758684b the flow placed the block at WNS -0.026 ns
-  (slow corner, ideal clocks). The pair capture of commit 9f5c6cf, which the
-  channel mouths need, was placed once (run 5), and detailed placement moved
-  5,036 cells out of the macro column and left WNS at -16.7 ns. The fence
-  handling in global placement is being reworked.
-- Channel mouths and keep-outs at global placement (signoff/pending, figures
-  in runs/04_channel_mouths.rst).
-- Clock tree, routing, GDS, the whole sign-off run, RTL freeze and the ECO
+- Placed timing of the current RTL. With RTL 758684b the flow placed the
+  block at WNS -0.026 ns (slow corner, ideal clocks). The pair capture of
+  commit 9f5c6cf, which the channel mouths need, made global placement
+  diverge with the flow of commit 911b192 (run 5, -16.7 ns). The flow of
+  commit 60e5f59 places the channel cells itself and lifts the fences during
+  global placement. A trial build with these scripts placed at -0.018 ns and
+  reached +0.003 ns after the clock tree, but global route still overflows
+  (26 overflows at best), and a clean run of this flow from synthesis has not
+  been made.
+- Channel mouths and keep-outs at global placement: four channels at 64 to
+  86% of their mouth tracks against the 60% limit, and 149 buffers outside
+  their fences (CI run on commit 60e5f59, signoff/pending).
+- Detailed routing, GDS, the whole sign-off run, RTL freeze and the ECO
   revision.
 - The locked planned size of 62,000 cells is twice the specification's
   estimate of about 31,000; signoff/pending lists it.
@@ -69,7 +80,7 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model, case generator, bank schedule model |
-| tests/ | testbench (tests/tb), cases written by the model (tests/cases), four-state reset bench (tests/xcheck) |
+| tests/ | testbench (tests/tb), cases written by the model (tests/cases), four-state reset bench (tests/xcheck), port trace (tests/trace), scan shift bench (tests/scan) |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | scripts/ | the project's own checks |
