@@ -16,7 +16,7 @@ memories and one 256 x 32 minima memory, placed flat with about 31,000 cells.
 
 This document is the reference for the RTL, the reference model and the
 testbench. The port and register behaviour is detailed in the interface
-description (``interface.rst``).
+description.
 
 Recurrence
 ==========
@@ -228,7 +228,7 @@ There is one decision per cycle::
 All the decision's inputs are registers. It drives every lane's clock-gate
 enables, the macro enables, the write-back queue, the ``cost_ready`` flop and
 the credit counter. Restructurings of this loop are recorded in
-``hold_loop.rst``.
+the hold-loop record.
 
 ``cost_ready`` is a flop. It is high in a cycle in which a credit is available
 and no bank hold is due, whatever the input register's valid bit, and both are
@@ -417,4 +417,5 @@ hold decision and want it late. In the trial tree the macros arrive at 1.84 to
 2.41 ns against 1.58 to 2.46 ns for the registers, which leaves 0.76 ns on the
 read capture and 1.06 ns on ``A_MEN``. We keep the tree's balanced arrival,
 because both sides have more than 0.7 ns. These figures are placement
-estimates (runs/05_backend_rework.rst).
+estimates (run record "Global placement, clock tree and global route of the
+pair-capture RTL").

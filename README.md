@@ -10,7 +10,7 @@ minima memory, at a 7.5 ns core clock and a 20 ns register-port clock.
 
 ![placed layout](runs/placed.png)
 
-Placed layout of the trial build of run 6 (runs/05_backend_rework.rst): the
+Placed layout of the trial build of run 6 (run record "Global placement, clock tree and global route of the pair-capture RTL"): the
 macro column on the east edge with its six pair channels and the minima
 channel, and the four lane stripes west of it.
 
@@ -23,16 +23,16 @@ the whole sign-off run yet.
 
 | target | required | measured | state | run |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, WNS >= 0 | -0.026 ns placed (RTL 758684b, run 4); -0.018 ns placed and +0.003 ns after the clock tree in the trial build of run 6 (RTL 9f5c6cf, flow 60e5f59, estimated wires) | open: not routed | runs/02_placement_minimum_trees.rst, runs/05_backend_rework.rst |
-| hold at slow and fast | 50 ps uncertainty | +0.100 ns after the clock tree (run 6, flow's report) | open: not routed | runs/05_backend_rework.rst |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, WNS >= 0 | -0.026 ns placed (RTL 758684b, run 4); -0.018 ns placed and +0.003 ns after the clock tree in the trial build of run 6 (RTL 9f5c6cf, flow 60e5f59, estimated wires) | open: not routed | run record "Placement: minimum chains in the lanes", run record "Global placement, clock tree and global route of the pair-capture RTL" |
+| hold at slow and fast | 50 ps uncertainty | +0.100 ns after the clock tree (run 6, flow's report) | open: not routed | run record "Global placement, clock tree and global route of the pair-capture RTL" |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | in the SDC, from the mean clock arrival | early sign-off: sdc, constrained and exceptions pass | open until the routed run | build/signoff/early |
 | clock insertion delay | at most 3.0 ns | 1.58 to 2.46 ns, macros 1.84 to 2.41 ns (run 6, placement estimate) | open until measured on the routed block | scripts/clock_latency.tcl |
 | starting utilization | 53% | 52.38% at global placement (run 5) | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | 0.64% VDD, 1.10% VSS (estimate before the clock tree) | open | doc/specification.rst, Power grid |
+| static IR drop per rail | 3% | 0.64% VDD, 1.10% VSS (estimate before the clock tree) | open | specification, section Power grid |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload) | met | signoff --only bench |
 | latency without stalls | at most 9 cycles | 7 (bench run workload) | met | signoff --only bench |
 | port trace of the restructured RTL | matches the frozen revision | trace committed, replayed in CI | met for the current RTL; RTL not frozen yet | scripts/port_trace.sh |
-| planned size | about 31,000 cells | 43,332 cells at four lanes (trial synthesis) | over the estimate | runs/01_trial_synthesis_lanes.rst |
+| planned size | about 31,000 cells | 43,332 cells at four lanes (trial synthesis) | over the estimate | run record "Trial synthesis: lane count" |
 | ECO revision | signed off | not started | open | |
 
 ## Status
@@ -47,7 +47,7 @@ Closed:
   testbench: `signoff run --only lock,design,bench,coverage,mutants` passes
   (coverage 100% of lines and 98.8% of branches, mutants 30 of 30 and 17 of
   20 in control logic). The three surviving control mutants are argued
-  equivalent in runs/03_mutants.rst.
+  equivalent in run record "Mutants: three survivors".
 - The four-state reset check, the port trace replay and the scan shift
   simulation (on the placed database) pass.
 - Constraints by mode. `signoff run --early` on the globally placed database
