@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts route final gds views ci-flow ci \
 	timing-place timing-cts timing-route check-floorplan clock-latency \
-	pictures signoff-early signoff clean-flow
+	pictures power-sources signoff-early signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -81,6 +81,11 @@ runs/placed.png: $(RESULTS)/3_place.odb
 runs/routed.png: $(RESULTS)/6_final.odb
 	$(PICTURE) $(RESULTS)/6_final.def $@ $(PICTURE_VIEWS)
 
+# The feed points of the drop analysis follow the grid of the floorplan.
+power-sources:
+	openroad -no_splash -python -exit scripts/power_sources.py \
+		$(RESULTS)/2_floorplan.odb signoff/sgm_engine_power.toml
+
 signoff-early:
 	signoff run signoff/sgm_engine.toml --early $(CHECK_DB) --out build/signoff/early
 
@@ -106,6 +111,7 @@ ci:
 	python3 model/schedule.py
 	signoff run signoff/sgm_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 	scripts/xcheck.sh
+	scripts/crossing_registers.sh
 	scripts/port_trace.sh --check
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_3_place_gp.odb

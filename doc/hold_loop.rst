@@ -58,9 +58,11 @@ upper-right and minima memories. Each memory also forms its queue shift enable
 (advance or bank hold) from its own copy. The ``cost_ready`` port has its own
 flop.
 
-Yosys merges flops with equal inputs, so synthesis must mark the copies before
-``opt_merge`` runs (``setattr -set keep 1`` on the cells that drive the
-``*_copy`` wires of ``u_scheduler``, after ``proc``).
+Yosys merges flops with equal inputs. Each copy is therefore a flop of its own
+in a generate block (``g_decision``), and the synthesis hook
+``flow/synth_keep.tcl`` sets ``keep`` on these 36 flops and on ``cost_ready``
+before synthesis proper. A copy held as one bit of a shared vector was merged
+even with ``keep``, and up to commit 011a8d6 every netlist had a single copy.
 
 Flush end
 =========
@@ -73,3 +75,27 @@ and the running minima by one position. With the input busy both rules give
 the same cycles. With an input gap among the first beats of the new strip, the
 old strip's last beats wait for the next beats instead. These cycles count as
 stalls.
+
+Changes
+=======
+
+Each change of the loop is compared with the frozen port trace
+(``scripts/port_trace.sh --check``, 20,000 ``clk`` cycles from seed 1 with
+gaps, credit starvation, bank holds, configuration changes and resets of each
+domain) before it lands.
+
+==========================  ===============================================  ============================
+change                      reason                                           shown cycle-exact by
+==========================  ===============================================  ============================
+decision copies in their    the netlists of commit 011a8d6 and earlier had   port trace: 20,000 cycles
+own flops                   one copy (``ready_copy[0]`` only), so the        match; bench passes
+                            decision fanned out from one flop to every
+                            lane, memory and the credit counter
+read address and last       channel mouths at 64 to 86% at placement, from   port trace: 20,000 cycles
+queue entry staged in each  hold padding and split write-data buffers in     match; bench passes
+pair channel                front of the mouths (run record "Global
+                            placement, clock tree and global route of the
+                            pair-capture RTL"); the copies load from the
+                            scheduler's next position, which adds the
+                            stepped counters to the decision's fan-out
+==========================  ===============================================  ============================

@@ -49,6 +49,11 @@ column and group each lane's slot carries, and which slots are empty) is given
 in the specification under "Strips, lanes and beats". Empty slots are ignored
 at the input and carry zero sums.
 
+Every strip of W columns and R rows has exactly 4 W ceil(R / 4) + 24 beats at
+both ports, the fill and drain slots and the rows past R in the last band
+included. A strip of width 256 and 5 rows therefore has 2072 beats, although
+its last pixel is carried by beat 2048. The source sends all of them.
+
 The sum beat of cost beat s is the s-th beat presented with ``sum_valid`` high.
 With no stall it is presented 7 cycles after the cost beat transferred. A stall
 (a cycle without progress while a beat is in the pipeline, including an empty
@@ -134,7 +139,8 @@ credit returned in the cycle a beat takes one  the count is unchanged
 core reset in mid-handshake                    the request waits and is carried out after the core
                                                leaves reset, then acknowledged
 register port reset in mid-handshake           ``reg_ack`` drops; a commit or clear may or may not have
-                                               taken effect in the core; the next request is served
+                                               taken effect in the core, and a commit that took effect
+                                               delivered the whole set; the next request is served
 core reset in mid-traffic                      beats in the pipeline are lost, credits return to 16,
                                                the next beat is the first of a strip; ``cost_ready``
                                                stays low during the reset

@@ -195,6 +195,14 @@ its path macros at the tenth queue shift after that advance (from Q9), and its
 M values, taken with group 3, are written to the minima macro at the ninth
 shift (from Q8). Each entry carries its bank tag and word address.
 
+Q9 is kept once for each facing pair of macros, in the pair's channel, and a
+pair's copy takes only the entries for its own two banks. The read address is
+staged the same way: each pair holds a copy of the read position, loaded from
+the scheduler's next position whenever that position falls on one of its
+banks. Both copies equal the single register they replace in every cycle in
+which a macro of the pair is enabled, so the change is not seen at the ports.
+The macro inputs and their hold padding then stay inside the channel.
+
 The cycle model in ``model/schedule.py`` replays the read and write streams of
 a strip. For every width that is a multiple of 4, and with any pattern of input
 gaps and credit holds, no bank is read and written at the same edge, because
@@ -275,6 +283,15 @@ The set crosses from ``reg_clk`` to ``clk`` as one transfer: the data is held
 on the register side while a request crosses through a two-flop synchronizer,
 and the core's acknowledge returns the same way. The stall count crosses back
 as a held snapshot on the same kind of handshake.
+
+The held set and the snapshot have no reset. The set loads only while the
+request is low and the acknowledge has been seen low, and the snapshot only
+when a request reaches the core. A reset of either domain therefore never
+changes a value while the other side copies it, and the core takes either the
+whole previous set or the whole new one. With a reset on these registers, a
+reset asserted just before the copying edge would clear the bits at different
+times, and range limits applied at the register write could not catch the torn
+value.
 
 Resets
 ======

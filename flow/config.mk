@@ -34,6 +34,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
 # FLOORPLAN
 # The core height is the macro column's, and the width gives 53% utilization

@@ -67,6 +67,8 @@ module sgm_engine #(
   logic [2:0]           path_read_enable;
   logic [2:0][7:0]      path_read_column;
   logic [2:0][1:0]      path_read_group;
+  logic [2:0][7:0]      path_read_column_next;
+  logic [2:0][1:0]      path_read_group_next;
   logic                 minima_read_enable;
   logic [7:0]           minima_read_column;
   logic                 writeback_valid;
@@ -160,6 +162,8 @@ module sgm_engine #(
     .path_read_enable       (path_read_enable),
     .path_read_column       (path_read_column),
     .path_read_group        (path_read_group),
+    .path_read_column_next  (path_read_column_next),
+    .path_read_group_next   (path_read_group_next),
     .minima_read_enable     (minima_read_enable),
     .minima_read_column     (minima_read_column),
     .writeback_valid        (writeback_valid),
@@ -230,6 +234,8 @@ module sgm_engine #(
     .read_enable               (path_read_enable[VERTICAL]),
     .read_column               (path_read_column[VERTICAL]),
     .read_group                (path_read_group[VERTICAL]),
+    .read_column_next          (path_read_column_next[VERTICAL]),
+    .read_group_next           (path_read_group_next[VERTICAL]),
     .writeback_valid           (writeback_valid),
     .writeback_column          (writeback_column),
     .writeback_group           (writeback_group),
@@ -248,6 +254,8 @@ module sgm_engine #(
     .read_enable               (path_read_enable[UPPER_LEFT]),
     .read_column               (path_read_column[UPPER_LEFT]),
     .read_group                (path_read_group[UPPER_LEFT]),
+    .read_column_next          (path_read_column_next[UPPER_LEFT]),
+    .read_group_next           (path_read_group_next[UPPER_LEFT]),
     .writeback_valid           (writeback_valid),
     .writeback_column          (writeback_column),
     .writeback_group           (writeback_group),
@@ -266,6 +274,8 @@ module sgm_engine #(
     .read_enable               (path_read_enable[UPPER_RIGHT]),
     .read_column               (path_read_column[UPPER_RIGHT]),
     .read_group                (path_read_group[UPPER_RIGHT]),
+    .read_column_next          (path_read_column_next[UPPER_RIGHT]),
+    .read_group_next           (path_read_group_next[UPPER_RIGHT]),
     .writeback_valid           (writeback_valid),
     .writeback_column          (writeback_column),
     .writeback_group           (writeback_group),

@@ -10,6 +10,8 @@ module sgm_path_memory (
   input  logic        read_enable,
   input  logic [7:0]  read_column,
   input  logic [1:0]  read_group,
+  input  logic [7:0]  read_column_next,
+  input  logic [1:0]  read_group_next,
 
   // WRITE-BACK FROM THE LAST LANE
   input  logic        writeback_valid,
@@ -27,10 +29,10 @@ module sgm_path_memory (
   logic        queue_clk;
   logic        select_clk;
 
-  logic        queue_valid [1:DEPTH];
-  logic [7:0]  queue_column [1:DEPTH];
-  logic [1:0]  queue_group [1:DEPTH];
-  logic [63:0] queue_data [1:DEPTH];
+  logic        queue_valid [1:DEPTH-1];
+  logic [7:0]  queue_column [1:DEPTH-1];
+  logic [1:0]  queue_group [1:DEPTH-1];
+  logic [63:0] queue_data [1:DEPTH-1];
 
   logic [3:0]  read_pending;
   logic        read_pair_captured;
@@ -40,8 +42,6 @@ module sgm_path_memory (
   logic [63:0] select;
   logic [63:0] select_previous;
   logic [7:0]  select_previous_high;
-  logic [7:0]  read_address;
-  logic [7:0]  write_address;
 
   // CLOCK GATES
   sgm_clock_gate u_gate_queue (
@@ -63,7 +63,7 @@ module sgm_path_memory (
     queue_column[1] <= writeback_column;
     queue_group[1] <= writeback_group;
     queue_data[1] <= writeback_data;
-    for (int entry = 2; entry <= DEPTH; entry++) begin
+    for (int entry = 2; entry < DEPTH; entry++) begin
       queue_column[entry] <= queue_column[entry-1];
       queue_group[entry] <= queue_group[entry-1];
       queue_data[entry] <= queue_data[entry-1];
@@ -72,49 +72,93 @@ module sgm_path_memory (
 
   always_ff @(posedge queue_clk or negedge reset_n) begin
     if (!reset_n) begin
-      for (int entry = 1; entry <= DEPTH; entry++) begin
+      for (int entry = 1; entry < DEPTH; entry++) begin
         queue_valid[entry] <= 1'b0;
       end
     end else begin
       queue_valid[1] <= writeback_valid;
-      for (int entry = 2; entry <= DEPTH; entry++) begin
+      for (int entry = 2; entry < DEPTH; entry++) begin
         queue_valid[entry] <= queue_valid[entry-1];
       end
     end
   end
 
-  assign read_address = {read_column[7:2], read_group};
-  assign write_address = {queue_column[DEPTH][7:2], queue_group[DEPTH]};
-
-  // BANKS
-  for (genvar bank = 0; bank < 4; bank++) begin : u_bank
-    logic        read;
-    logic        write_due;
-    logic        write;
-
-    assign read = advance & read_enable & (read_column[1:0] == bank);
-    assign write_due = queue_valid[DEPTH] & (queue_column[DEPTH][1:0] == bank);
-    assign write = queue_shift & write_due;
-
-    // The address follows the due write even while the queue holds, because the
-    // bank hold keeps a read away from a bank with a write due.
-    sgm_sram_256x64 u_sram (
-      .clk          (clk),
-      .read_enable  (read),
-      .write_enable (write),
-      .address      (write_due ? write_address : read_address),
-      .write_data   (queue_data[DEPTH]),
-      .read_data    (read_data[bank])
-    );
-  end
-
-  // PAIR CAPTURE
-  // Banks 2p and 2p+1 face each other across one channel. The capture takes
-  // whichever of the two was read, so only one word leaves the channel.
+  // FACING PAIRS
+  // Banks 2p and 2p+1 face each other across one channel. Each pair keeps its
+  // own copy of the last queue entry and of the read address, placed in the
+  // channel, so that the macro inputs and their hold padding stay inside it.
+  // A copy loads only for its own pair, which also keeps synthesis from
+  // merging the two.
   for (genvar pair = 0; pair < 2; pair++) begin : u_pair
     logic        capture_clk;
     logic [63:0] word;
+    logic        due_valid;
+    logic        due_bank;                     // bank within the pair
+    logic [5:0]  due_column;
+    logic [1:0]  due_group;
+    logic [63:0] due_data;
+    logic [5:0]  read_column_staged;
+    logic [1:0]  read_group_staged;
+    logic [7:0]  write_address;
+    logic [7:0]  read_address;
+    logic        entering;
 
+    assign entering = queue_valid[DEPTH-1] & (queue_column[DEPTH-1][1] == 1'(pair));
+
+    always_ff @(posedge queue_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        due_valid <= 1'b0;
+      end else begin
+        due_valid <= entering;
+      end
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (entering) begin
+        due_bank <= queue_column[DEPTH-1][0];
+        due_column <= queue_column[DEPTH-1][7:2];
+        due_group <= queue_group[DEPTH-1];
+        due_data <= queue_data[DEPTH-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_column_next[1] == 1'(pair)) begin
+        read_column_staged <= read_column_next[7:2];
+        read_group_staged <= read_group_next;
+      end
+    end
+
+    assign write_address = {due_column, due_group};
+    assign read_address = {read_column_staged, read_group_staged};
+
+    // BANKS
+    for (genvar side = 0; side < 2; side++) begin : u_bank
+      localparam int BANK = 2 * pair + side;
+
+      logic read;
+      logic write_due;
+      logic write;
+
+      assign read = advance & read_enable & (read_column[1:0] == 2'(BANK));
+      assign write_due = due_valid & (due_bank == 1'(side));
+      assign write = queue_shift & write_due;
+
+      // The address follows the due write even while the queue holds, because
+      // the bank hold keeps a read away from a bank with a write due.
+      sgm_sram_256x64 u_sram (
+        .clk          (clk),
+        .read_enable  (read),
+        .write_enable (write),
+        .address      (write_due ? write_address : read_address),
+        .write_data   (due_data),
+        .read_data    (read_data[BANK])
+      );
+    end
+
+    // READ CAPTURE
+    // The capture takes whichever of the two banks was read, so only one word
+    // leaves the channel.
     sgm_clock_gate u_gate_capture (
       .clk         (clk),
       .enable      (advance & (read_pending[2*pair] | read_pending[2*pair+1])),

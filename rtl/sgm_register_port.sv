@@ -161,7 +161,9 @@ module sgm_register_port (
     end
   end
 
-  // Held while the request is high, so it needs no reset
+  // The committed set has no reset and loads only while both sides of the
+  // crossing are idle. A port reset during a transfer therefore leaves the core
+  // either the whole previous set or the whole new one.
   always_ff @(posedge reg_clk) begin
     if (state == STATE_COMMIT && !commit_request && !commit_acknowledge_seen) begin
       commit_data <= {penalty_small, penalty_large, strip_width, row_count};
@@ -203,13 +205,18 @@ module sgm_register_port (
     if (!core_reset_n) begin
       commit_acknowledge <= 1'b0;
       stall_acknowledge <= 1'b0;
-      stall_snapshot <= 32'd0;
     end else begin
       commit_acknowledge <= commit_request_core;
       stall_acknowledge <= stall_request_core;
-      if (stall_take) begin
-        stall_snapshot <= stall_count;
-      end
+    end
+  end
+
+  // The snapshot has no reset. A core reset in the cycle in which the register
+  // port reads it would otherwise clear its bits at different times and the
+  // port could return a torn count.
+  always_ff @(posedge clk) begin
+    if (stall_take) begin
+      stall_snapshot <= stall_count;
     end
   end
 

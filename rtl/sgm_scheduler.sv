@@ -43,6 +43,8 @@ module sgm_scheduler #(
   output logic [2:0]             path_read_enable,
   output logic [2:0][7:0]        path_read_column,
   output logic [2:0][1:0]        path_read_group,
+  output logic [2:0][7:0]        path_read_column_next,
+  output logic [2:0][1:0]        path_read_group_next,
   output logic                   minima_read_enable,
   output logic [7:0]             minima_read_column,
 
@@ -169,8 +171,32 @@ module sgm_scheduler #(
   // HOLD DECISION
   // Every consumer group gets its own copy of the decision flops, so that the
   // decision is one gate from registers wherever it is used.
+  // Each copy is a flop of its own, which synthesis keeps apart.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_decision
-    assign advance_copy[copy] = (input_valid_copy[copy] | flushing_copy[copy]) & ready_copy[copy];
+    logic ready;
+    logic input_valid;
+    logic flushing;
+    logic bank_hold;
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        ready <= 1'b0;
+        input_valid <= 1'b0;
+        flushing <= 1'b0;
+        bank_hold <= 1'b0;
+      end else begin
+        ready <= ready_next;
+        input_valid <= input_load | (input_valid_copy[OWN_COPY] & !advance);
+        flushing <= flush_remaining_next != 3'd0;
+        bank_hold <= bank_hold_next;
+      end
+    end
+
+    assign ready_copy[copy] = ready;
+    assign input_valid_copy[copy] = input_valid;
+    assign flushing_copy[copy] = flushing;
+    assign bank_hold_copy[copy] = bank_hold;
+    assign advance_copy[copy] = (input_valid | flushing) & ready;
   end
 
   // The output register loads only with a beat, so sum_data holds across flush bubbles.
@@ -348,9 +374,24 @@ module sgm_scheduler #(
   end
 
   for (genvar path = 0; path < 3; path++) begin : g_path_read
+    localparam int INDEX = VERTICAL_READ + path;
+
     assign path_read_enable[path] = read_now[path];
-    assign path_read_column[path] = counter_column[VERTICAL_READ + path];
-    assign path_read_group[path] = counter_group[VERTICAL_READ + path];
+    assign path_read_column[path] = counter_column[INDEX];
+    assign path_read_group[path] = counter_group[INDEX];
+
+    // Position after this edge, for the address registers beside the macros
+    always_comb begin
+      path_read_column_next[path] = counter_column[INDEX];
+      path_read_group_next[path] = counter_group[INDEX];
+      if (step && strip_end) begin
+        path_read_column_next[path] = initial_column[INDEX];
+        path_read_group_next[path] = initial_group[INDEX];
+      end else if (step && counter_started[INDEX]) begin
+        path_read_column_next[path] = stepped_column[INDEX];
+        path_read_group_next[path] = stepped_group[INDEX];
+      end
+    end
   end
 
   assign minima_read_enable = read_now[3];
@@ -479,20 +520,12 @@ module sgm_scheduler #(
     end
   end
 
-  // DECISION FLOPS
+  // READY PORT
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       cost_ready <= 1'b0;
-      ready_copy <= '0;
-      input_valid_copy <= '0;
-      flushing_copy <= '0;
-      bank_hold_copy <= '0;
     end else begin
       cost_ready <= ready_next;
-      ready_copy <= {COPIES{ready_next}};
-      input_valid_copy <= {COPIES{input_load | (input_valid & !advance)}};
-      flushing_copy <= {COPIES{flush_remaining_next != 3'd0}};
-      bank_hold_copy <= {COPIES{bank_hold_next}};
     end
   end
 
