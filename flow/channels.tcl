@@ -122,6 +122,73 @@ foreach channel $channels {
             }
         }
     }
+
+    # Write staging in front of the macro inputs: the last queue entry and the
+    # read address of the pair, the address select and the enables. A cell
+    # joins when every load of its outputs lies in the channel, walking back
+    # from the macro inputs by up to three cells. The clock gates stay on the
+    # tree.
+    set inside [dict create]
+    foreach macro $facing {
+        dict set inside $macro 1
+    }
+    foreach inst [dict keys $members] {
+        dict set inside $inst 1
+    }
+    set frontier {}
+    foreach macro $facing {
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+                lappend frontier $iterm
+            }
+        }
+    }
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+        set next_frontier {}
+        foreach iterm $frontier {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [drivers_of $net] {
+                set master [[$driver getMaster] getName]
+                if {[dict exists $inside $driver] || [[$driver getMaster] isBlock]
+                        || [string match sg13g2_slgcp* $master] || [string match sg13g2_tie* $master]} {
+                    continue
+                }
+                set exclusive 1
+                foreach output [$driver getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [loads_of [$output getNet]] {
+                        if {![dict exists $inside [$load getInst]]} {
+                            set exclusive 0
+                        }
+                    }
+                }
+                if {!$exclusive} {
+                    continue
+                }
+                dict set inside $driver 1
+                dict set members $driver 1
+                set reset [$driver findITerm RESET_B]
+                if {$reset ne "NULL"} {
+                    foreach tie [tie_of $reset] {
+                        dict set members $tie 1
+                    }
+                }
+                foreach input [$driver getITerms] {
+                    set pin [[$input getMTerm] getName]
+                    if {[$input isInputSignal] && $pin ni {CLK SCE SCD RESET_B}} {
+                        lappend next_frontier $input
+                    }
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+
     lappend fences $members
     incr index
 }

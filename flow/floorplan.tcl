@@ -10,15 +10,16 @@ set row_height 3.78
 
 # MACRO SLOTS
 # Path macros are named after their path and bank, for example
-# u_memory_upper_left.u_bank[2].u_sram.u_macro.
+# u_memory_upper_left.u_pair[1].u_bank[0].u_sram.u_macro for bank 2.
 set path_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set minima_master RM_IHPSG13_1P_256x32_c2_bm_bist
 
 proc macro_slot {name} {
-    if {![regexp {u_memory_(vertical|upper_left|upper_right)\.u_bank\\?\[([0-3])\\?\]} $name -> path bank]} {
+    set pattern {u_memory_(vertical|upper_left|upper_right)\.u_pair\\?\[([01])\\?\]\.u_bank\\?\[([01])\\?\]}
+    if {![regexp $pattern $name -> path pair side]} {
         utl::error FLW 901 "Cannot tell the path and bank of macro $name."
     }
-    return $path,$bank
+    return $path,[expr {2 * $pair + $side}]
 }
 
 set slots [dict create]

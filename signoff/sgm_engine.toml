@@ -1,4 +1,4 @@
-include = "signoff/sgm_engine.limits.toml"
+include = ["signoff/sgm_engine.limits.toml", "signoff/sgm_engine_power.toml"]
 design = "design.json"
 
 [files]
