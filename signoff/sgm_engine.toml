@@ -102,3 +102,26 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "test mode takes the resets from the pins and bypasses the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.commit_request", "u_register_port.commit_acknowledge", "u_register_port.stall_request", "u_register_port.stall_acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.commit_data"]
+to = ["u_scheduler.waiting_last_band", "u_scheduler.waiting_last_band_lane", "u_scheduler.waiting_last_column", "u_scheduler.waiting_penalty_large", "u_scheduler.waiting_penalty_small"]
+reason = "committed set held while the request is high; the core loads it on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.stall_clear_held"]
+to = ["u_scheduler.stall_count"]
+reason = "clear flag held while the request is high; the core acts on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.stall_snapshot"]
+to = ["u_register_port.reg_rdata"]
+reason = "snapshot taken when the request reaches the core and held; the port reads it after the synchronized acknowledge"
