@@ -119,3 +119,46 @@ reviews of changes to the architecture.
        hold lasts until the queue is empty.
      - ``model/schedule.py`` (gap rates 1/16 and 1/4 at width 256 with no bank
        hold); bench run ``input_gaps``
+   * - R13
+     - high
+     - A flush that went on after the next strip's first beat would put an
+       empty slot between that strip's beats 0 and 1 (strip A's last beat in
+       cycle 0, strip B's beat 0 in cycle 1, no input in cycle 2). Lane 1's
+       vertical bypass would then deliver the empty slot in place of row 0,
+       and B's sums would be wrong from there on.
+     - None needed. The first beat of the next strip ends the flush, and from
+       then on an empty input register is a stall (hold-loop record, section
+       Flush end).
+     - bench run ``parameter_change`` (gaps of one and two cycles right after
+       the first beats of strips 1 and 2, with back-to-back boundaries checked)
+   * - R14
+     - high
+     - With the write-back queue shifting in every cycle, one input gap at a
+       group-0 read moves the writes against the reads, and the bank holds
+       that follow keep shifting it (a pattern of 16 advances in 26 cycles,
+       0.62 pixels per cycle at width 256).
+     - Already fixed by R12: the queue shifts on ``advance`` and during bank
+       holds only.
+     - bench run ``input_gaps`` (no bank hold on a width-256 strip, gaps
+       before beats of every group); ``model/schedule.py``
+   * - R15
+     - medium
+     - The beat count of a strip was open when the row count is not a
+       multiple of LANES (256 x 5: last pixel in beat 2048, wavefront end at
+       2072). A source that stops at 2048 would misalign the next strip.
+     - The interface fixes 4 W ceil(R / 4) + 24 beats for every strip, fill,
+       drain and rows past R included.
+     - bench run ``input_gaps`` (a 256 x 5 strip and a strip after it, beats
+       counted against the formula); bench run ``odd_widths`` (255 x 6)
+   * - R16
+     - high
+     - A reset of the register port just before the core copies the committed
+       set would clear held bits at different times and hand the core a torn
+       set (width 0 or 384 from 128). The same holds for the stall-count
+       snapshot under a core reset during a read. RTL simulation changes all
+       bits at once and cannot show it.
+     - The committed set already had no reset and loaded only while both
+       sides were idle. The stall-count snapshot lost its reset.
+     - ``scripts/crossing_registers.sh`` (fails on a reset on either
+       register, seen on the previous register port); sign-off crossings
+       (qualified entries)

@@ -64,6 +64,8 @@ SCENARIOS = {
     ],
     "input_gaps": [
         (256, 8, 10, 100, scene, False, None),
+        (256, 5, 14, 120, scene, True, None),
+        (256, 4, 6, 70, mixture, True, None),
     ],
     "credit_stress": [
         (128, 8, 6, 64, mixture, False, None),
@@ -86,6 +88,7 @@ SCENARIOS = {
     "parameter_change": [
         (16, 4, 8, 96, extreme, True, None),
         (16, 4, 30, 32, extreme, True, None),
+        (16, 4, 20, 180, uniform, True, None),
     ],
     "commit_boundary": [
         (16, 4, 8, 96, uniform, False, None),

@@ -155,9 +155,15 @@ module sgm_engine_tb;
   int beat_strip [MAX_BEATS];
   bit beat_last [MAX_BEATS];
   int beat_slots [MAX_BEATS];
+  int strip_offered [MAX_STRIPS];
+  int strip_matched [MAX_STRIPS];
 
   function automatic int strip_beat_count(int width, int rows);
     return 4 * width * ((rows + LANES - 1) / LANES) + 8 * (LANES - 1);
+  endfunction
+
+  function automatic int beat_group(int beat);
+    return (beat - strip_first[beat_strip[beat]]) % 4;
   endfunction
 
   // Lane slots of a beat that carry a pixel, from the beat order of the strip.
@@ -194,6 +200,8 @@ module sgm_engine_tb;
       strip_stored[s] = int'(word[63:48]);
       strip_total[s] = strip_beat_count(strip_width[s], strip_rows[s]);
       strip_first[s] = first;
+      strip_offered[s] = 0;
+      strip_matched[s] = 0;
       if (strip_stored[s] > strip_total[s] || first + strip_stored[s] > MAX_BEATS)
         fail($sformatf("strip %0d of case %s holds %0d beats", s, name, strip_stored[s]));
       for (int b = 0; b < strip_stored[s]; b++) begin
@@ -239,6 +247,7 @@ module sgm_engine_tb;
   int odd_timer;
   int in_reset_cycles;
 
+  int offer_cycle [MAX_BEATS];
   int transfer_cycle [MAX_BEATS];
   int stalls_seen [MAX_BEATS];
   bit beat_transferred [MAX_BEATS];
@@ -256,6 +265,8 @@ module sgm_engine_tb;
   int holds_gap;
   int holds_credit;
   int holds_bank;
+  int full_width_bank_holds;
+  int gap_groups [4];
   int wrap_credit_holds;
   int empty_with_credit;
   int latency_checked;
@@ -303,6 +314,7 @@ module sgm_engine_tb;
     for (int i = 1; i <= STAGES; i++)
       stage[i] = -1;
     for (int b = 0; b < MAX_BEATS; b++) begin
+      offer_cycle[b] = 0;
       transfer_cycle[b] = 0;
       stalls_seen[b] = 0;
       beat_transferred[b] = 1'b0;
@@ -327,6 +339,9 @@ module sgm_engine_tb;
     holds_gap = 0;
     holds_credit = 0;
     holds_bank = 0;
+    full_width_bank_holds = 0;
+    for (int g = 0; g < 4; g++)
+      gap_groups[g] = 0;
     wrap_credit_holds = 0;
     empty_with_credit = 0;
     latency_checked = 0;
@@ -381,6 +396,13 @@ module sgm_engine_tb;
     band_length = 4 * strip_width[s];
     offset = next_beat - strip_first[s];
     return offset % band_length >= band_length - 24 || (offset >= band_length && offset % band_length < 40);
+  endfunction
+
+  function automatic bit full_width_inside();
+    for (int i = 1; i <= STAGES; i++)
+      if (stage[i] >= 0 && strip_width[beat_strip[stage[i]]] == 256)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit selector_returns();
@@ -465,6 +487,8 @@ module sgm_engine_tb;
                          expected_beat, beat_strip[expected_beat],
                          expected_beat - strip_first[beat_strip[expected_beat]],
                          sum_data, sum_beats[expected_beat]));
+        else
+          strip_matched[beat_strip[expected_beat]]++;
         if (cycle - transfer_cycle[expected_beat] != LATENCY + stalls_seen[expected_beat])
           fail($sformatf("beat %0d presented %0d cycles after its transfer with %0d stalls",
                          expected_beat, cycle - transfer_cycle[expected_beat], stalls_seen[expected_beat]));
@@ -508,8 +532,11 @@ module sgm_engine_tb;
       end
 
       // Source
-      if (!holding && next_beat < offer_limit && gap_allows())
+      if (!holding && next_beat < offer_limit && gap_allows()) begin
         holding = 1'b1;
+        offer_cycle[next_beat] = cycle;
+        strip_offered[beat_strip[next_beat]]++;
+      end
       cost_valid = holding;
       cost_data = holding ? cost_beats[next_beat] : random_cost();
       transfer = holding && cost_ready === 1'b1;
@@ -555,10 +582,18 @@ module sgm_engine_tb;
           if (near_wrap())
             wrap_credit_holds++;
         end
-        else if (cost_ready !== 1'b1)
+        else if (cost_ready !== 1'b1) begin
           holds_bank++;
-        else
+          if (odd_timer == 0 && full_width_inside()) begin
+            full_width_bank_holds++;
+            if (full_width_bank_holds == 1)
+              fail($sformatf("bank hold on a width-256 strip, beat %0d next", next_beat));
+          end
+        end else begin
           holds_gap++;
+          if (next_beat < case_beats)
+            gap_groups[beat_group(next_beat)]++;
+        end
       end else begin
         stall_prev = stall_total;
       end
@@ -851,6 +886,24 @@ module sgm_engine_tb;
                      s, transfer_cycle[strip_first[s]] - transfer_cycle[last_beat], s - 1));
   endtask
 
+  task automatic check_gap_after_first_beat(input int s, input int gap_cycles);
+    int first_beat = strip_first[s];
+    int seen = offer_cycle[first_beat + 1] - transfer_cycle[first_beat] - 1;
+    if (seen != gap_cycles)
+      fail($sformatf("strip %0d: %0d empty cycles after its first beat, expected %0d", s, seen, gap_cycles));
+    $display("strip %0d: first beat transferred %0d cycle after the last of strip %0d, empty input cycles after it: %0d",
+             s, transfer_cycle[first_beat] - transfer_cycle[first_beat - 1], s - 1, seen);
+  endtask
+
+  task automatic check_strip_beats(input int s);
+    int expected = strip_beat_count(strip_width[s], strip_rows[s]);
+    if (strip_stored[s] != expected || strip_offered[s] != expected || strip_matched[s] != expected)
+      fail($sformatf("strip %0d (%0d x %0d): %0d beats in the case, %0d offered, %0d sums matched, N = %0d",
+                     s, strip_width[s], strip_rows[s], strip_stored[s], strip_offered[s], strip_matched[s], expected));
+    $display("strip %0d (%0d x %0d): N = %0d, beats offered %0d, sum beats matched %0d",
+             s, strip_width[s], strip_rows[s], expected, strip_offered[s], strip_matched[s]);
+  endtask
+
   task automatic check_mid_traffic();
     int held = 0;
     for (int i = 1; i <= STAGES; i++)
@@ -915,6 +968,20 @@ module sgm_engine_tb;
       fail("the run saw no input gap");
     $display("cycles with an empty input register and credit in hand: %0d, cost_ready high in each",
              empty_with_credit);
+
+    // Gaps must meet every group of a pixel, and none may start a bank hold
+    $display("input gaps by group of the next beat: %0d %0d %0d %0d",
+             gap_groups[0], gap_groups[1], gap_groups[2], gap_groups[3]);
+    for (int g = 0; g < 4; g++)
+      if (gap_groups[g] == 0)
+        fail($sformatf("no input gap before a beat of group %0d", g));
+    $display("bank holds on width-256 strips: %0d", full_width_bank_holds);
+    if (full_width_bank_holds != 0)
+      fail($sformatf("%0d bank holds on width-256 strips", full_width_bank_holds));
+
+    // Rows that do not fill the last band
+    for (int s = 0; s < strip_count; s++)
+      check_strip_beats(s);
     finish_run();
   endtask
 
@@ -995,10 +1062,23 @@ module sgm_engine_tb;
   task automatic run_parameter_change();
     watchdog_cycles = 3000;
     load_case("parameter_change");
+
+    // Gaps of one and two cycles right after the first beats of strips 1 and 2,
+    // while the strip before is still in the pipeline
+    forced_gap_beat = strip_first[1] + 1;
+    forced_gap_cycles = 1;
     start_up();
-    play_strips(0, 1);
+    play_strips(0, 2);
+    wait_transferred(strip_first[1] + 1);
+    forced_gap_beat = strip_first[2] + 1;
+    forced_gap_cycles = 2;
     drain(20);
     check_strip_back_to_back(1);
+    check_strip_back_to_back(2);
+    check_gap_after_first_beat(1, 1);
+    check_gap_after_first_beat(2, 2);
+    if (flush_gaps_mixed != 3)
+      fail($sformatf("%0d empty input cycles behind a flush, expected 3", flush_gaps_mixed));
     finish_run();
   endtask
 
