@@ -17,26 +17,34 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	pictures power-sources signoff-early signoff clean-flow
 
 # FLOW STAGES
+# A stage is redone when the content of its inputs changes, not their dates
+# (scripts/stage_stamps.sh).
+define stage
+	scripts/stage_stamps.sh check $(BUILD) $(VARIANT)
+	$(ORFS) $(1) || { scripts/stage_stamps.sh record $(BUILD) $(VARIANT); exit 1; }
+	scripts/stage_stamps.sh record $(BUILD) $(VARIANT)
+endef
+
 synth:
-	$(ORFS) synth
+	$(call stage,synth)
 
 floorplan:
-	$(ORFS) floorplan
+	$(call stage,floorplan)
 
 place:
-	$(ORFS) place
+	$(call stage,place)
 
 cts:
-	$(ORFS) cts
+	$(call stage,cts)
 
 route:
-	$(ORFS) route
+	$(call stage,route)
 
 final:
-	$(ORFS) finish
+	$(call stage,finish)
 
 gds:
-	$(ORFS) gds
+	$(call stage,gds)
 
 # HAND-OFF VIEWS
 views: final
@@ -104,7 +112,7 @@ signoff: gds
 # CI runs the flow through global placement, where the chains are already
 # stitched, and judges that database.
 ci-flow:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(call stage,$(RESULTS)/3_3_place_gp.odb)
 
 ci:
 	python3 model/sgm_model.py --self-test

@@ -53,8 +53,9 @@ def slot_of(inst):
         if re.search(pattern, name, re.I):
             path = label
             break
-    bank = re.search(r"bank\D*([0-3])", name, re.I)
-    return f"{path},{bank.group(1)}" if path and bank else None
+    # Bank 2p + s is u_pair[p].u_bank[s]
+    bank = re.search(r"pair\D*([01])\D*bank\D*([01])", name, re.I)
+    return f"{path},{2 * int(bank.group(1)) + int(bank.group(2))}" if path and bank else None
 
 
 def same(a, b):
