@@ -57,6 +57,7 @@ foreach net [$block getNets] {
 }
 
 set count 0
+set index 0
 foreach {net channels} $splits {
     dict for {name loads} $channels {
         set group [$block findGroup $name]
@@ -67,8 +68,12 @@ foreach {net channels} $splits {
         set y [expr {[tcl::mathop::+ {*}$load_y] / [llength $load_y]}]
         set y [expr {min(max($y, [$box yMin]), [$box yMax] - $buffer_height)}]
 
-        set buffer [odb::dbInst_create $block $buffer_master "channel_split_$count"]
-        set output [odb::dbNet_create $block "channel_split_net_$count"]
+        # Names continue after the buffers of earlier stages
+        while {[$block findInst "channel_split_$index"] ne "NULL" || [$block findNet "channel_split_net_$index"] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $buffer_master "channel_split_$index"]
+        set output [odb::dbNet_create $block "channel_split_net_$index"]
         foreach load $loads {
             $load disconnect
             $load connect $output

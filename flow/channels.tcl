@@ -126,8 +126,11 @@ foreach channel $channels {
     # Write staging in front of the macro inputs: the last queue entry and the
     # read address of the pair, the address select and the enables. A cell
     # joins when every load of its outputs lies in the channel, walking back
-    # from the macro inputs by up to three cells. The clock gates stay on the
-    # tree.
+    # from the macro inputs by up to three cells. A flop joins only when no
+    # other flop lies between it and the macro, so that the earlier queue
+    # entries stay outside. With them inside, the minima channel held 483
+    # cells and global routing overflowed over the minima macro. The clock
+    # gates stay on the tree.
     set inside [dict create]
     foreach macro $facing {
         dict set inside $macro 1
@@ -139,21 +142,24 @@ foreach channel $channels {
     foreach macro $facing {
         foreach iterm [$macro getITerms] {
             if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-                lappend frontier $iterm
+                lappend frontier [list $iterm 0]
             }
         }
     }
     for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
         set next_frontier {}
-        foreach iterm $frontier {
+        foreach item $frontier {
+            lassign $item iterm behind_flop
             set net [$iterm getNet]
             if {$net eq "NULL"} {
                 continue
             }
             foreach driver [drivers_of $net] {
                 set master [[$driver getMaster] getName]
+                set flop [string match sg13g2_sdf* $master]
                 if {[dict exists $inside $driver] || [[$driver getMaster] isBlock]
-                        || [string match sg13g2_slgcp* $master] || [string match sg13g2_tie* $master]} {
+                        || [string match sg13g2_slgcp* $master] || [string match sg13g2_tie* $master]
+                        || ($flop && $behind_flop)} {
                     continue
                 }
                 set exclusive 1
@@ -181,7 +187,7 @@ foreach channel $channels {
                 foreach input [$driver getITerms] {
                     set pin [[$input getMTerm] getName]
                     if {[$input isInputSignal] && $pin ni {CLK SCE SCD RESET_B}} {
-                        lappend next_frontier $input
+                        lappend next_frontier [list $input [expr {$behind_flop || $flop}]]
                     }
                 }
             }

@@ -72,7 +72,8 @@ def inside(point, box):
 
 
 def buffer(inst):
-    return inst.getMaster().getName().startswith("sg13g2_buf")
+    """Buffers and the hold-repair delay cells, which both pass A to X."""
+    return inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))
 
 
 def root(net):
