@@ -35,3 +35,11 @@ report_checks -path_delay max -scenes slow -path_group clk -group_path_count 3 \
 report_checks -path_delay max -scenes slow -from [get_ports {sum_credit[0]}] \
     -format full_clock_expanded -fields {fanout} -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 3
+
+# HOLD DECISION
+# The decision flops and the cost_ready port keep 0.3 ns of setup slack for
+# the ECO revision.
+set decision [get_cells {u_scheduler.g_decision* u_scheduler.cost_ready*}]
+puts "decision flops: [llength $decision]"
+report_checks -path_delay max -scenes slow -to $decision -group_path_count 5 -endpoint_path_count 1 \
+    -format end -digits 3

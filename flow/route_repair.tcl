@@ -5,14 +5,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The resizer legalizes its hold buffers as it goes. A buffer at a macro
+# input then lies in an exclusive fence it does not belong to and found no
+# site within reach (DPL-0036, hold29474 in run 8), so the fences are lifted
+# for the repair and the new cells join them afterwards.
+source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/fences_restore.tcl
 source $::env(FLOW_SCRIPTS)/fences.tcl
 
-# One hold buffer of 70,000 cells found no site within the legalizer's
-# default reach (DPL-0036), so a failed legalization is run again with a
-# wider one.
 if {[catch {detailed_placement} error]} {
     utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
     detailed_placement -max_displacement {2000 400}
@@ -22,7 +25,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # ANTENNAS
 # Diodes go in before detailed routing, with a margin on the ratio, since
 # every later round costs another detailed route.
+source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 repair_antennas -iterations 5 -ratio_margin 30
+source $::env(FLOW_SCRIPTS)/fences_restore.tcl
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/fences.tcl
 if {[catch {detailed_placement} error]} {

@@ -51,10 +51,14 @@ for stage in 1 2 3 4 5 6; do
     continue
   fi
 
+  # The flow compares the steps of a stage with each other too, so the files
+  # are touched one by one in step order, results last.
   if [ -f "$result" ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$digest" ]; then
-    for folder in "${folders[@]}"; do
+    for folder in "${folders[@]:1}" "${folders[0]}"; do
       if [ -d "$folder" ]; then
-        find "$folder" -maxdepth 1 -name "${stage}_*" -exec touch {} +
+        find "$folder" -maxdepth 1 -name "${stage}_*" | sort | while read -r file; do
+          touch "$file"
+        done
       fi
     done
     continue
