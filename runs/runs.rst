@@ -16,6 +16,8 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 4      758684b   placement       -0.026       -0.113    -0.292      not run     not run    53.02%       02_placement_minimum_trees
 5      9f5c6cf   placement       -16.738      -14134    -0.321      not run     not run    52.38%       04_channel_mouths
 6      9f5c6cf   global route    +0.003       0.0       +0.100      26          not run    52.39%       05_backend_rework
+7      a2e6148   global route    +0.001       0.0       +0.095      1,144 [#]_  not run    53.81%       06_pair_staging
+8      a2e6148   global route    -0.329       -5.333    -0.376      0           not run    53.86%       06_pair_staging
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -24,3 +26,12 @@ estimated wires), and its overflow is that of global-route attempt 6.
 
 Area is the cell area without macros for a synthesis run and the utilization
 (cells with scan flops and macros over the core) for a placed run.
+
+.. [#] Congestion markers at round 40 of the rip-up and reroute, where the run
+   was stopped.
+
+Runs 7 and 8 start from synthesis in an empty build folder. Their WNS and
+hold are the flow's own figures: after the tree for run 7, and on the global
+routes after the repair for run 8 (the sign-off functional SDC gives the same
+-0.329 ns and -0.376 ns on that database). Their utilization is taken after
+the tree.
