@@ -93,6 +93,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 
+# DETAILED ROUTE
+# The router's own antenna repair cannot legalize a diode inside a fence, so
+# the fences are lifted around it.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fences_lift.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fences.tcl
+
 # FILL
 # Plain fill only, because the kit's decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

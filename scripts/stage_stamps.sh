@@ -23,7 +23,7 @@ inputs_3="flow/channels_fixed.tcl flow/global_place_pre.tcl flow/global_place_po
           flow/fences_lift.tcl flow/fences_restore.tcl flow/scan_stitch.tcl flow/fences.tcl
           flow/place_repair.tcl flow/channel_split.tcl flow/grid_check.tcl flow/fastroute.tcl"
 inputs_4="flow/cts_repair.tcl flow/parasitics.tcl"
-inputs_5="flow/route_repair.tcl"
+inputs_5="flow/route_repair.tcl flow/route_fences.tcl"
 inputs_6=""
 finished=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 
