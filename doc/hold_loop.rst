@@ -99,3 +99,14 @@ pair channel                front of the mouths (run record "Global
                             scheduler's next position, which adds the
                             stepped counters to the decision's fan-out
 ==========================  ===============================================  ============================
+
+Frozen revision
+===============
+
+The RTL of commit a2e6148 is the frozen revision of the base, tagged
+``rtl-freeze-base``. Its port trace (``tests/trace/frozen_trace.txt.gz``,
+written by ``scripts/port_trace.sh --freeze``) was written again from it and
+is identical to the trace committed before. CI replays the same stimulus on
+the current RTL and compares every port in every cycle. From here an RTL
+change needs a reason from a report, a review or a failing test, and a change
+of the hold loop must pass this comparison and get a row in the table above.
