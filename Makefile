@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects/$(VARIANT)
 
 .PHONY: synth floorplan place cts route final gds views ci-flow ci \
-	timing-place timing-cts timing-route check-floorplan clock-latency \
+	timing-place timing-cts timing-route timing-final check-floorplan clock-latency \
 	pictures power-sources signoff-early signoff clean-flow
 
 # FLOW STAGES
@@ -65,6 +65,11 @@ timing-cts:
 timing-route:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_5_1_grt \
 		REPORT_STAGE=5_1_grt REPORT_TREE_BUILT=1
+
+# Extracted parasitics of the final stage, one corner
+timing-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_6_final \
+		REPORT_STAGE=6_final REPORT_TREE_BUILT=1
 
 CHECK_DB ?= $(RESULTS)/3_place.odb
 

@@ -14,7 +14,10 @@ if {[info exists ::env(REPORT_TREE_BUILT)]} {
 # The stage's own SDC is not read first, because OpenSTA can crash once an
 # input delay with a reference pin is replaced.
 source $::env(CONSTRAINTS_DIR)/sgm_engine_func.sdc
-if {[grt::have_routes]} {
+set spef $::env(RESULTS_DIR)/$::env(REPORT_STAGE).spef
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -234,9 +234,15 @@ fenced = [label for label, box, owners in channels
           if any(kind == "EXCLUSIVE" and fence[0] <= box[0] and fence[1] <= box[1] + 2 * clearance
                  and fence[2] >= box[2] and fence[3] >= box[3] - 2 * clearance
                  for fence, kind, members in fences.values())]
+# Fill cells go wherever a row has a gap and belong to no fence.
+def is_fill(inst):
+    return inst.getMaster().getType() in ("CORE_SPACER", "CORE_ANTENNACELL") and \
+        inst.getMaster().getName().startswith("sg13g2_fill")
+
+
 intruders = []
 for inst in block.getInsts():
-    if inst.getMaster().isBlock():
+    if inst.getMaster().isBlock() or is_fill(inst):
         continue
     point = center(inst.getBBox())
     for name, (box, kind, members) in fences.items():
@@ -311,7 +317,7 @@ def free_tracks(layer_name, low, high):
     return len([y for y in tracks if not any(a <= y <= b for a, b in straps)])
 
 
-placed_cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+placed_cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_fill(inst)]
 for label, box, owners in channels:
     members = {inst.getName(): inst for inst in owners}
     members.update({inst.getName(): inst for inst in placed_cells if inside(center(inst.getBBox()), box)})

@@ -90,6 +90,11 @@ what = "unread_input"
 names = ["sum_credit[1]", "sum_pause"]
 reason = "ECO pins of the base revision, tied off in its function and read only by the ECO"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data above the widest register (the 11-bit row count) is ignored, as the interface states"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
