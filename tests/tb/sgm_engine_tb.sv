@@ -246,6 +246,7 @@ module sgm_engine_tb;
   int ramp_cycles;
   int odd_timer;
   int in_reset_cycles;
+  bit core_reset_applied;
 
   int offer_cycle [MAX_BEATS];
   int transfer_cycle [MAX_BEATS];
@@ -358,6 +359,7 @@ module sgm_engine_tb;
     expected_valid = 1'b0;
     expected_beat = -1;
     clear_pipeline();
+    core_reset_applied = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     cost_valid = 1'b0;
@@ -442,6 +444,12 @@ module sgm_engine_tb;
     endcase
   endfunction
 
+  // In-reset checks start at the first rising clock edge with the reset low. A
+  // reset already low at time 0 has no falling edge, so until that edge the
+  // netlist's flops keep their start values.
+  always @(posedge clk or posedge rst_n)
+    core_reset_applied <= !rst_n;
+
   // CORE CYCLE
   // Inputs are driven and outputs sampled on the falling edge, so every
   // value below belongs to the cycle that ends at the next rising edge.
@@ -465,10 +473,12 @@ module sgm_engine_tb;
 
     if (!rst_n) begin
       in_reset_cycles++;
-      if (cost_ready !== 1'b0)
-        fail("cost_ready high while rst_n is low");
-      if (sum_valid !== 1'b0)
-        fail("sum_valid high while rst_n is low");
+      if (core_reset_applied) begin
+        if (cost_ready !== 1'b0)
+          fail("cost_ready high while rst_n is low");
+        if (sum_valid !== 1'b0)
+          fail("sum_valid high while rst_n is low");
+      end
       clear_pipeline();
       cost_valid = 1'(random_below(2));
       cost_data = random_cost();
@@ -660,6 +670,7 @@ module sgm_engine_tb;
 
   bit reg_checks;
   bit reg_ack_seen;
+  bit register_reset_applied;
   longint ack_stall_high;
   longint req_stall_low;
   realtime ack_rise_time;
@@ -668,6 +679,7 @@ module sgm_engine_tb;
   initial begin
     reg_checks = 1'b0;
     reg_ack_seen = 1'b0;
+    register_reset_applied = 1'b0;
     ack_stall_high = 0;
     req_stall_low = 0;
     ack_rise_time = 0;
@@ -679,9 +691,13 @@ module sgm_engine_tb;
     ack_rise_time = $realtime;
   end
 
+  // Register port reset applied
+  always @(posedge reg_clk or posedge reg_rst_n)
+    register_reset_applied <= !reg_rst_n;
+
   always @(negedge reg_clk) begin
     if (reg_checks) begin
-      if (!reg_rst_n && reg_ack !== 1'b0)
+      if (!reg_rst_n && register_reset_applied && reg_ack !== 1'b0)
         fail("reg_ack high while reg_rst_n is low");
       if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
         fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
