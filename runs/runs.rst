@@ -18,6 +18,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 6      9f5c6cf   global route    +0.003       0.0       +0.100      26          not run    52.39%       05_backend_rework
 7      a2e6148   global route    +0.001       0.0       +0.095      1,144 [#]_  not run    53.81%       06_pair_staging
 8      a2e6148   global route    -0.329       -5.333    -0.376      0           not run    53.86%       06_pair_staging
+8      a2e6148   sign-off        -0.804       -7.157    -0.312      0           0 [#]_     53.94%       07_routed_base
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -34,4 +35,10 @@ Runs 7 and 8 start from synthesis in an empty build folder. Their WNS and
 hold are the flow's own figures: after the tree for run 7, and on the global
 routes after the repair for run 8 (the sign-off functional SDC gives the same
 -0.329 ns and -0.376 ns on that database). Their utilization is taken after
-the tree.
+the tree. The sign-off row of run 8 is the first whole ``signoff run`` on the
+routed database (func, slow corner for setup, worst corner for hold) and the
+final utilization.
+
+.. [#] Detailed-route violations and antenna violations after the router.
+   The kit's DRC deck had not finished when the table was written (two
+   of its parts with 0 errors).
