@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(BUILD)/reports/$(VARIANT) \
 	OBJECTS_DIR=$(BUILD)/objects/$(VARIANT)
 
-.PHONY: synth floorplan place cts route final gds views ci-flow ci \
+.PHONY: synth floorplan place cts detail-route route final gds views ci-flow ci \
 	timing-place timing-cts timing-route timing-final check-floorplan clock-latency \
 	pictures power-sources signoff-early signoff clean-flow
 
@@ -20,31 +20,35 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A stage is redone when the content of its inputs changes, not their dates
 # (scripts/stage_stamps.sh).
 define stage
-	scripts/stage_stamps.sh check $(BUILD) $(VARIANT)
+	scripts/stage_stamps.sh check $(BUILD) $(VARIANT) $(2)
 	$(ORFS) $(1) || { scripts/stage_stamps.sh record $(BUILD) $(VARIANT); exit 1; }
 	scripts/stage_stamps.sh record $(BUILD) $(VARIANT)
 endef
 
 synth:
-	$(call stage,synth)
+	$(call stage,synth,1)
 
 floorplan:
-	$(call stage,floorplan)
+	$(call stage,floorplan,2)
 
 place:
-	$(call stage,place)
+	$(call stage,place,3)
 
 cts:
-	$(call stage,cts)
+	$(call stage,cts,4)
+
+# Global and detailed route, without the timing ECO and fill
+detail-route:
+	$(call stage,$(RESULTS)/5_2_route.odb,5)
 
 route:
-	$(call stage,route)
+	$(call stage,route,6)
 
 final:
-	$(call stage,finish)
+	$(call stage,finish,7)
 
 gds:
-	$(call stage,gds)
+	$(call stage,gds,7)
 
 # HAND-OFF VIEWS
 views: final
@@ -118,7 +122,7 @@ signoff: gds
 # CI runs the flow through global placement, where the chains are already
 # stitched, and judges that database.
 ci-flow:
-	$(call stage,$(RESULTS)/3_3_place_gp.odb)
+	$(call stage,$(RESULTS)/3_3_place_gp.odb,3)
 
 ci:
 	python3 model/sgm_model.py --self-test

@@ -72,7 +72,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/fences_lift.tcl
+# The clock gates are cloned ahead of the tree, at most 8 registers each, so
+# that each copy is clocked about when its registers are.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
 # Timing is repaired after the tree in POST_CTS_TCL, once the port budgets
 # have been read again against the built tree. SDC_FILE is no longer set at
 # that stage, so the flow constraints are named here.
@@ -98,6 +100,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # the fences are lifted around it.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fences_lift.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fences.tcl
+
+# TIMING ECO
+# Hold, slew and capacitance are repaired once more on the extracted wires
+# of the routed database, ahead of the filler cells.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 
 # FILL
 # Plain fill only, because the kit's decap cells break rule M1.b.

@@ -172,6 +172,106 @@ foreach band $bands {
     lappend chains [serpentine $band $column_width]
 }
 
+# CHAIN ENDS
+# The last flop of a chain drives its scan_out pin, so it must hold a known
+# value after reset and be clocked like the other port registers. Each chain
+# therefore ends on a flop with a reset, outside the channels, the one of its
+# domain nearest its scan_out pin, on an ungated clock where the domain has
+# one there. Chains that ended on capture words left scan_out unknown after
+# reset and skewed that port by 0.88 ns.
+proc tied_off {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]
+            && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc gated_clock {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            return 1
+        }
+        if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+            return [gated_clock [[$inst findITerm A] getNet]]
+        }
+        return 0
+    }
+    return 0
+}
+
+proc chain_end {flops scan_out} {
+    set pin [$scan_out getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    set best_key ""
+    foreach inst $flops {
+        set gated [gated_clock [[$inst findITerm CLK] getNet]]
+        lassign [$inst getLocation] x y
+        set key [list $gated [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $inst
+            set best_key $key
+        }
+    }
+    return $best
+}
+
+set ends [dict create]
+dict for {inst domain} $domain_of {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [tied_off $reset] || [$inst getGroup] ne "NULL"
+        || [dict exists $follower $inst] || [dict exists $led $inst]} {
+        continue
+    }
+    dict lappend ends $domain $inst
+}
+
+set ended {}
+set index 0
+foreach chain $chains {
+    set domain [expr {$index < $core_chains ? "clk" : "reg_clk"}]
+    set candidates {}
+    if {[dict exists $ends $domain]} {
+        set candidates [dict get $ends $domain]
+    }
+    set last [chain_end $candidates [$block findBTerm "scan_out\[$index\]"]]
+    if {$last eq ""} {
+        utl::error FLW 914 "No flop with a reset is left to end scan chain $index on $domain."
+    }
+    dict set ends $domain [lsearch -all -inline -not -exact $candidates $last]
+    lappend ended $last
+    incr index
+}
+
+# Each end leaves the chain it was in and closes its own.
+set moved {}
+set index 0
+foreach chain $chains {
+    foreach last $ended {
+        set position [lsearch -exact $chain $last]
+        if {$position >= 0} {
+            set chain [lreplace $chain $position $position]
+        }
+    }
+    lappend moved [concat $chain [list [lindex $ended $index]]]
+    incr index
+}
+set chains $moved
+
 # STITCHING
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]

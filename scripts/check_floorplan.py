@@ -136,16 +136,17 @@ die = block.getDieArea()
 config = settings(sys.argv[2])
 
 # UTILIZATION
-# Cells as synthesized with their scan flops, so buffers are left out: the
-# floorplan removes the ones that synthesis left, and every later one comes
-# from repair.
+# Cells as synthesized with their scan flops, so buffers and the copies of
+# clock gates are left out: the floorplan removes the buffers that synthesis
+# left, every later one comes from repair or the tree, and the gates are
+# copied ahead of the tree.
 cell_area = buffer_area = macro_area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight() / dbu / dbu
     if master.isBlock():
         macro_area += area
-    elif master.getName().startswith("sg13g2_buf"):
+    elif master.getName().startswith("sg13g2_buf") or "_clone" in inst.getName():
         buffer_area += area
     elif not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
         cell_area += area
@@ -153,7 +154,7 @@ core_area = core.dx() * core.dy() / dbu / dbu
 utilization = 100 * (cell_area + macro_area) / core_area
 report("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
        f"{utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, "
-       f"target {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}); with {buffer_area:.0f} um2 of buffers "
+       f"target {UTILIZATION_TARGET} +/- {UTILIZATION_TOLERANCE}); with {buffer_area:.0f} um2 of buffers and gate copies "
        f"{100 * (cell_area + buffer_area + macro_area) / core_area:.2f}%")
 
 # MACRO COLUMN
