@@ -331,7 +331,10 @@ shift    1            1              ``clk``, ``reg_clk``   40 ns
 Every register group that ``advance`` controls sits behind a clock gate
 (``sgm_clock_gate``), whose test enable is ``scan_en``. Full scan uses 8
 chains, 7 on ``clk`` and 1 on ``reg_clk``. No chain mixes domains or ends on a
-synchronizer's first stage.
+synchronizer's first stage. Each chain ends on a flop with a reset, outside
+the channels and on an ungated clock where one is near, so that ``scan_out``
+is known after reset and its register is clocked like the other port
+registers.
 
 ECO provisions
 ==============
@@ -343,7 +346,9 @@ cycle) and adds a registered pause, which holds issue in the cycle after
 ``sum_pause`` in the same cycle, so that a beat taken in the cycle in which the
 pause rises is never overwritten. In this revision the hold-decision paths and
 the path from ``sum_credit[0]`` to the ``cost_ready`` flop keep at least 0.3 ns
-of setup slack at the slow corner.
+of setup slack at the slow corner. The flow constraints close the paths into
+the decision flops and ``cost_ready`` at 7.2 ns for this reason, while the
+sign-off constraints time them at the full period.
 
 Floorplan
 =========
@@ -436,3 +441,10 @@ read capture and 1.06 ns on ``A_MEN``. We keep the tree's balanced arrival,
 because both sides have more than 0.7 ns. These figures are placement
 estimates (run record "Global placement, clock tree and global route of the
 pair-capture RTL").
+
+Every clock gate that drives more than 8 registers is copied before the tree
+is built, until each copy drives at most 8 and stands among its registers.
+A single gate for a register group gets a subtree of its own, and the tree
+builder clocked such a gate about 1.4 ns ahead of its registers (run 8), which
+its enable path lost. The copies share the enable and test enable of the
+original, so the function is unchanged and the enable nets fan out instead.

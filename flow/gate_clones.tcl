@@ -139,3 +139,9 @@ foreach gate $gates {
 }
 utl::info FLW 940 "$cloned clock gates split into $copies further copies of at most $gate_limit registers each."
 global_connect
+
+# ENABLE TREES
+# Each enable now reaches up to 94 gates, which its single driver cannot do
+# within the slew limit. Repair buffers these nets before the tree is built.
+estimate_parasitics -placement
+repair_design_helper

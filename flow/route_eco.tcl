@@ -1,0 +1,239 @@
+# CONSTRAINTS
+# The written SDC keeps the reference register that the tree step chose for
+# the port budgets. The flow constraints are not read again, because OpenSTA
+# can crash once an input delay with a reference pin is replaced.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The fill step clears HOLD_SLACK_MARGIN from the environment, so the flow
+# passes the margin on under a name of its own.
+if {![info exists ::env(ECO_HOLD_SLACK_MARGIN)]} {
+    utl::error FLW 970 "ECO_HOLD_SLACK_MARGIN is not set."
+}
+set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+
+# PARASITICS
+# extract_parasitics rewrites the wires it reads and drops the router's
+# patches, and the fill step writes this database afterwards. Extraction
+# therefore runs in a session of its own on a copy of the database. The
+# capacitance is scaled as sign-off scales the nominal rules (1.12 at slow,
+# 0.88 at fast).
+proc read_routed_parasitics {odb spef} {
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << "
+        read_db $odb
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    " >@ stdout 2>@ stderr
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
+    }
+}
+
+# The counters of sta:: crash (CheckFanouts) unless report_check_types has
+# run first in the session.
+proc report_closure {stage} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        utl::info FLW 971 [format "%s at %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns." \
+            $stage $corner {*}$figures]
+    }
+    utl::info FLW 972 "$stage: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min]\
+        hold violations, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count]\
+        capacitance and [sta::max_fanout_violation_count] fanout violations."
+}
+
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_before.spef
+report_closure "Before the ECO"
+
+# CHANNEL FENCES
+# New cells at the macro inputs cannot be legalized inside a fence they do
+# not belong to (DPL-0036), so the fences are lifted until the route is done.
+source $::env(FLOW_SCRIPTS)/fences_lift.tcl
+
+# HOLD PLACED CELLS
+set block [ord::get_db_block]
+set held [dict create]
+foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+        dict set held [$inst getName] [list $status [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        $inst setPlacementStatus LOCKED
+    }
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins_before [$net getName] [lsort $pins]
+    }
+}
+
+# REPAIR
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design_helper
+# The global router reads its routes back from the wires here, and the
+# moves that rebuild a net's buffer tree on them stop with RSZ-0074. Setup is
+# therefore repaired without buffering.
+repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+
+# REMAINING HOLD MISSES
+# repair_timing can leave a few endpoints short. Each gets the largest delay
+# cell that its setup slack can take, in front of its pin. The cells add
+# about 0.6, 0.35 and 0.25 ns at the slow corner, and 0.15 ns of setup slack
+# is kept on top. A cell is never taken out again, because remove_buffers
+# stops on the routes that the global router reads back (GRT-0703).
+set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.4}
+set inserted 0
+foreach round {1 2 3} {
+    set pins {}
+    foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend pins [get_property $end endpoint]
+    }
+    set added 0
+    foreach pin $pins {
+        set setup_slack [get_property $pin slack_max]
+        foreach {cell room} $delay_cells {
+            if {$setup_slack >= $room} {
+                insert_buffer -buffer_cell $cell -load_pins $pin \
+                    -buffer_name eco_hold_$round -net_name eco_hold_net_$round
+                incr added
+                break
+            }
+        }
+    }
+    incr inserted $added
+    if {!$added} {
+        break
+    }
+}
+set failing [sta::endpoint_violation_count min]
+utl::info FLW 974 "$inserted delay cells inserted at remaining hold misses, $failing hold violations left."
+
+# LEGALIZATION
+# Only new and resized cells move.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $held $name]} {
+        if {[$inst getPlacementStatus] ni {FIRM FIXED COVER LOCKED}} {
+            dict set changed_insts $name 1
+        }
+        continue
+    }
+    if {[lindex [dict get $held $name] 1] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        dict set changed_insts $name 1
+    }
+}
+set removed 0
+dict for {name state} $held {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+utl::info FLW 975 "[dict size $changed_insts] cells added or resized, $removed removed."
+
+if {[dict size $changed_insts] || $removed} {
+    if {[catch {detailed_placement} error]} {
+        utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
+        detailed_placement -max_displacement {2000 400}
+    }
+}
+dict for {name state} $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex $state 0]
+    }
+}
+check_placement -verbose
+
+# ROUTING
+# The resizer has taken the wires off the nets it changed. The nets of cells
+# that legalization moved lose theirs here.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $changed_insts [$inst getName]]} {
+            set moved 1
+        } elseif {[dict exists $held [$inst getName]]} {
+            lassign [dict get $held [$inst getName]] status master location orient
+            if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+                set moved 1
+            }
+        }
+    }
+    if {$moved || ![dict exists $pins_before [$net getName]]
+            || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+utl::info FLW 976 "$unrouted nets are routed again."
+
+if {$unrouted} {
+    set additional_args ""
+    append_env_var additional_args dbProcessNode -db_process_node 1
+    append_env_var additional_args OR_SEED -or_seed 1
+    append_env_var additional_args OR_K -or_k 1
+    append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    append additional_args " -verbose 1"
+    set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+        [concat $additional_args {-drc_report_iter_step 5}]}]
+    set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log] $arguments]
+    detailed_route {*}$route_args
+
+    # ANTENNAS
+    set round 0
+    while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $round < 3} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr round
+    }
+    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+        utl::error FLW 977 "The ECO route has [drt::detailed_route_num_drvs] violations or unrouted nets."
+    }
+}
+
+source $::env(FLOW_SCRIPTS)/route_fences.tcl
+
+# AFTER THE ECO
+if {$unrouted} {
+    set copy $::env(OBJECTS_DIR)/5_3_eco.odb
+    write_db $copy
+    read_routed_parasitics $copy $::env(RESULTS_DIR)/5_3_eco_after.spef
+    file delete $copy
+    report_closure "After the ECO"
+} else {
+    utl::info FLW 978 "Nothing was changed."
+}
