@@ -109,9 +109,12 @@ signoff-early:
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	status=0; \
-	signoff run signoff/sgm_engine.toml -j 8 || status=1; \
+	signoff run signoff/sgm_engine.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	openroad -no_splash -python -exit scripts/check_floorplan.py \
 		$(RESULTS)/6_final.odb flow/config.mk || status=1; \
 	scripts/clock_latency.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \

@@ -5,26 +5,36 @@
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The fill step clears HOLD_SLACK_MARGIN from the environment, so the flow
-# passes the margin on under a name of its own.
-if {![info exists ::env(ECO_HOLD_SLACK_MARGIN)]} {
-    utl::error FLW 970 "ECO_HOLD_SLACK_MARGIN is not set."
-}
-set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+# The fill step clears HOLD_SLACK_MARGIN from the environment, so the
+# flow's hold margin of 0.1 ns is repeated here.
+set hold_margin 0.1
 
 # PARASITICS
 # extract_parasitics rewrites the wires it reads and drops the router's
 # patches, and the fill step writes this database afterwards. Extraction
 # therefore runs in a session of its own on a copy of the database. The
-# capacitance is scaled as sign-off scales the nominal rules (1.12 at slow,
-# 0.88 at fast).
+# database holds the via resistances that set_layer_rc gave the estimates,
+# a tenth of the technology LEF's, so the LEF's are put back for extraction.
+# The capacitance is scaled as sign-off scales the nominal rules (1.12 at
+# slow, 0.88 at fast). The placement estimate underneath gives wires to the
+# nets that repair changes, which would otherwise be timed without any
+# (EST-0027).
 proc read_routed_parasitics {odb spef} {
-    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << "
-        read_db $odb
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $spef
-    " >@ stdout 2>@ stderr
+    set commands [list \
+        [list read_db $odb] \
+        {set lef [odb::dbDatabase_create]} \
+        {odb::read_lef $lef $::env(TECH_LEF)} \
+        {foreach layer [[$lef getTech] getLayers] {
+            if {[$layer getType] eq "CUT"} {
+                [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
+            }
+        }} \
+        {define_process_corner -ext_model_index 0 X} \
+        {extract_parasitics -ext_model_file $::env(RCX_RULES)} \
+        [list write_spef $spef]]
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << [join $commands \n] \
+        >@ stdout 2>@ stderr
+    estimate_parasitics -placement
     foreach {corner scale} {slow 1.12 fast 0.88} {
         exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
         read_spef -corner $corner $spef.$corner
@@ -32,10 +42,12 @@ proc read_routed_parasitics {odb spef} {
     }
 }
 
-# The counters of sta:: crash (CheckFanouts) unless report_check_types has
-# run first in the session.
+# The violation counters crash (CheckFanouts) unless report_check_types has
+# run before them in the session.
 proc report_closure {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         set figures {}
@@ -46,9 +58,9 @@ proc report_closure {stage} {
         utl::info FLW 971 [format "%s at %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns." \
             $stage $corner {*}$figures]
     }
-    utl::info FLW 972 "$stage: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min]\
-        hold violations, [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count]\
-        capacitance and [sta::max_fanout_violation_count] fanout violations."
+    utl::info FLW 972 "$stage: [sta::endpoint_violation_count max] setup and\
+        [sta::endpoint_violation_count min] hold violations, [sta::max_slew_violation_count] slew,\
+        [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout."
 }
 
 read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_before.spef
@@ -56,7 +68,7 @@ report_closure "Before the ECO"
 
 # CHANNEL FENCES
 # New cells at the macro inputs cannot be legalized inside a fence they do
-# not belong to (DPL-0036), so the fences are lifted until the route is done.
+# not belong to (DPL-0036), so the fences stay lifted until the route is done.
 source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 
 # HOLD PLACED CELLS
@@ -83,19 +95,33 @@ foreach net [$block getNets] {
 # REPAIR
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design_helper
-# The global router reads its routes back from the wires here, and the
-# moves that rebuild a net's buffer tree on them stop with RSZ-0074. Setup is
-# therefore repaired without buffering.
+
+# The resizer judges a net it has buffered by the placement estimate, which
+# lies below the extracted load. Without a margin it left slew and
+# capacitance misses on the extracted wires, so it works 20% inside the
+# limits, and only where a limit is broken.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+        || [sta::max_fanout_violation_count]} {
+    set design_args {-slew_margin 20 -cap_margin 20 -verbose}
+    append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+    repair_design {*}$design_args
+}
+
+# On a routed database the moves that rebuild a buffer tree from the global
+# routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
+# cloning and load splits only. Hold is repaired to the margin once any
+# endpoint fails.
 repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+if {[sta::endpoint_violation_count min]} {
+    repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+}
 
 # REMAINING HOLD MISSES
 # repair_timing can leave a few endpoints short. Each gets the largest delay
 # cell that its setup slack can take, in front of its pin. The cells add
 # about 0.6, 0.35 and 0.25 ns at the slow corner, and 0.15 ns of setup slack
 # is kept on top. A cell is never taken out again, because remove_buffers
-# stops on the routes that the global router reads back (GRT-0703).
+# stops on the global routes of a routed database (GRT-0703).
 set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.4}
 set inserted 0
 foreach round {1 2 3} {
@@ -120,23 +146,20 @@ foreach round {1 2 3} {
         break
     }
 }
-set failing [sta::endpoint_violation_count min]
-utl::info FLW 974 "$inserted delay cells inserted at remaining hold misses, $failing hold violations left."
+utl::info FLW 974 "$inserted delay cells inserted, [sta::endpoint_violation_count min] hold violations left."
 
 # LEGALIZATION
 # Only new and resized cells move.
-set changed_insts [dict create]
+set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $held $name]} {
         if {[$inst getPlacementStatus] ni {FIRM FIXED COVER LOCKED}} {
-            dict set changed_insts $name 1
+            dict set changed $name 1
         }
-        continue
-    }
-    if {[lindex [dict get $held $name] 1] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $held $name] 1] ne [[$inst getMaster] getName]} {
         $inst setPlacementStatus PLACED
-        dict set changed_insts $name 1
+        dict set changed $name 1
     }
 }
 set removed 0
@@ -145,9 +168,9 @@ dict for {name state} $held {
         incr removed
     }
 }
-utl::info FLW 975 "[dict size $changed_insts] cells added or resized, $removed removed."
+utl::info FLW 975 "[dict size $changed] cells added or resized, $removed removed."
 
-if {[dict size $changed_insts] || $removed} {
+if {[dict size $changed] || $removed} {
     if {[catch {detailed_placement} error]} {
         utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
         detailed_placement -max_displacement {2000 400}
@@ -161,9 +184,9 @@ dict for {name state} $held {
 }
 check_placement -verbose
 
-# ROUTING
-# The resizer has taken the wires off the nets it changed. The nets of cells
-# that legalization moved lose theirs here.
+# GLOBAL ROUTE
+# The resizer has already taken the wires off the nets it changed. Nets whose
+# pins changed in another way, or whose cells moved, lose theirs here.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
         continue
@@ -172,11 +195,12 @@ foreach net [$block getNets] {
     set moved 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-        if {[dict exists $changed_insts [$inst getName]]} {
+        set name [$inst getName]
+        lappend pins $name/[[$iterm getMTerm] getName]
+        if {[dict exists $changed $name]} {
             set moved 1
-        } elseif {[dict exists $held [$inst getName]]} {
-            lassign [dict get $held [$inst getName]] status master location orient
+        } elseif {[dict exists $held $name]} {
+            lassign [dict get $held $name] status master location orient
             if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
                 set moved 1
             }
@@ -187,15 +211,19 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
 set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr unrouted
     }
 }
-utl::info FLW 976 "$unrouted nets are routed again."
+utl::info FLW 976 "$unrouted nets to route."
 
+# DETAILED ROUTE
 if {$unrouted} {
     set additional_args ""
     append_env_var additional_args dbProcessNode -db_process_node 1
@@ -220,6 +248,9 @@ if {$unrouted} {
         detailed_route {*}$route_args
         incr round
     }
+    if {[check_antennas]} {
+        utl::warn FLW 979 "Antenna violations are left after $round rounds of repair."
+    }
     if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
         utl::error FLW 977 "The ECO route has [drt::detailed_route_num_drvs] violations or unrouted nets."
     }
@@ -235,5 +266,5 @@ if {$unrouted} {
     file delete $copy
     report_closure "After the ECO"
 } else {
-    utl::info FLW 978 "Nothing was changed."
+    utl::info FLW 978 "The ECO changed nothing."
 }
