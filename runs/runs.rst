@@ -19,6 +19,9 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 7      a2e6148   global route    +0.001       0.0       +0.095      1,144 [#]_  not run    53.81%       06_pair_staging
 8      a2e6148   global route    -0.329       -5.333    -0.376      0           not run    53.86%       06_pair_staging
 8      a2e6148   sign-off        -0.804       -7.157    -0.312      0           0 [#]_     53.94%       07_routed_base
+9      a2e6148   sign-off        -0.804       -7.157    -0.312      0           6 NW.b1    53.94%       08_gate_copies_eco
+10     a2e6148   global route    0.000        0.0       +0.100      0           not run    53.60%       08_gate_copies_eco
+10     a2e6148   detailed route  -0.221       -1.738    -0.219      0           0 router   53.60%       08_gate_copies_eco
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -42,3 +45,11 @@ final utilization.
 .. [#] Detailed-route violations and antenna violations after the router.
    The kit's DRC deck had not finished when the table was written (two
    of its parts with 0 errors).
+
+Run 9 is ``make signoff`` on commit 311939d from an empty build folder, with
+run 8's flow and RTL; its sign-off row is a whole run that ended, with DRC.
+Run 10 is the flow of commit e299da1 (chain ends, clock gate copies, 7.2 ns
+on the decision paths) from an empty build folder. Its global-route row is
+the flow's own figure after repair, under the flow SDC. Its detailed-route
+row is the timing ECO's figure before the repair, on wires extracted as
+sign-off extracts them (slow corner, hold at slow; -0.180 ns at fast).
