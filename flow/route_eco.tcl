@@ -63,208 +63,229 @@ proc report_closure {stage} {
         [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout."
 }
 
+# ECO ROUND
+# Cells already placed stay where they are, and only the nets that the round
+# changes are routed again. Returns the number of nets routed.
+proc eco_round {round hold_margin} {
+    # HOLD PLACED CELLS
+    set block [ord::get_db_block]
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            dict set held [$inst getName] [list $status [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            dict set pins_before [$net getName] [lsort $pins]
+        }
+    }
+
+    # REPAIR
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+
+    # The resizer judges a net it has buffered by the placement estimate, which
+    # lies below the extracted load. Without a margin it left slew and
+    # capacitance misses on the extracted wires, so it works 20% inside the
+    # limits, and only where a limit is broken.
+    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+            || [sta::max_fanout_violation_count]} {
+        set design_args {-slew_margin 20 -cap_margin 20 -verbose}
+        append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+        repair_design {*}$design_args
+    }
+
+    # On a routed database the moves that rebuild a buffer tree from the global
+    # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
+    # cloning and load splits only. Hold is repaired to the margin once any
+    # endpoint fails.
+    repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
+    if {[sta::endpoint_violation_count min]} {
+        repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+    }
+
+    # REMAINING HOLD MISSES
+    # repair_timing can leave a few endpoints short. Each gets the largest delay
+    # cell that its setup slack can take, in front of its pin. The cells add
+    # about 0.6, 0.35 and 0.25 ns at the slow corner, and 0.15 ns of setup slack
+    # is kept on top. A cell is never taken out again, because remove_buffers
+    # stops on the global routes of a routed database (GRT-0703).
+    set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.4}
+    set inserted 0
+    foreach pass {1 2 3} {
+        set pins {}
+        foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+            lappend pins [get_property $end endpoint]
+        }
+        set added 0
+        foreach pin $pins {
+            set setup_slack [get_property $pin slack_max]
+            foreach {cell room} $delay_cells {
+                if {$setup_slack >= $room} {
+                    insert_buffer -buffer_cell $cell -load_pins $pin \
+                        -buffer_name eco_hold_${round}_$pass -net_name eco_hold_net_${round}_$pass
+                    incr added
+                    break
+                }
+            }
+        }
+        incr inserted $added
+        if {!$added} {
+            break
+        }
+    }
+    utl::info FLW 974 "$inserted delay cells inserted, [sta::endpoint_violation_count min] hold violations left."
+
+    # LEGALIZATION
+    # Only new and resized cells move.
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $held $name]} {
+            if {[$inst getPlacementStatus] ni {FIRM FIXED COVER LOCKED}} {
+                dict set changed $name 1
+            }
+        } elseif {[lindex [dict get $held $name] 1] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            dict set changed $name 1
+        }
+    }
+    set removed 0
+    dict for {name state} $held {
+        if {[$block findInst $name] eq "NULL"} {
+            incr removed
+        }
+    }
+    utl::info FLW 975 "[dict size $changed] cells added or resized, $removed removed."
+
+    if {[dict size $changed] || $removed} {
+        if {[catch {detailed_placement} error]} {
+            utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
+            detailed_placement -max_displacement {2000 400}
+        }
+    }
+    dict for {name state} $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex $state 0]
+        }
+    }
+    check_placement -verbose
+
+    # GLOBAL ROUTE
+    # The resizer has already taken the wires off the nets it changed. Nets whose
+    # pins changed in another way, or whose cells moved, lose theirs here.
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            lappend pins $name/[[$iterm getMTerm] getName]
+            if {[dict exists $changed $name]} {
+                set moved 1
+            } elseif {[dict exists $held $name]} {
+                lassign [dict get $held $name] status master location orient
+                if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+                    set moved 1
+                }
+            }
+        }
+        if {$moved || ![dict exists $pins_before [$net getName]]
+                || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    utl::info FLW 976 "$unrouted nets to route."
+
+    # DETAILED ROUTE
+    if {$unrouted} {
+        set additional_args ""
+        append_env_var additional_args dbProcessNode -db_process_node 1
+        append_env_var additional_args OR_SEED -or_seed 1
+        append_env_var additional_args OR_K -or_k 1
+        append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+        append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+        append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+        append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+        append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+        append additional_args " -verbose 1"
+        set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+            [concat $additional_args {-drc_report_iter_step 5}]}]
+        set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+            -output_maze $::env(RESULTS_DIR)/maze_eco.log] $arguments]
+        detailed_route {*}$route_args
+
+        # ANTENNAS
+        set repairs 0
+        while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $repairs < 3} {
+            repair_antennas
+            detailed_route {*}$route_args
+            incr repairs
+        }
+        if {[check_antennas]} {
+            utl::warn FLW 979 "Antenna violations are left after $repairs rounds of repair."
+        }
+        if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+            utl::error FLW 977 "The ECO route has [drt::detailed_route_num_drvs] violations or unrouted nets."
+        }
+    }
+    return $unrouted
+}
+
 read_routed_parasitics $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_eco_before.spef
 report_closure "Before the ECO"
 
 # CHANNEL FENCES
 # New cells at the macro inputs cannot be legalized inside a fence they do
-# not belong to (DPL-0036), so the fences stay lifted until the route is done.
+# not belong to (DPL-0036), so the fences stay lifted until the routes are
+# done.
 source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 
-# HOLD PLACED CELLS
-set block [ord::get_db_block]
-set held [dict create]
-foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-        dict set held [$inst getName] [list $status [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        $inst setPlacementStatus LOCKED
-    }
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }
-        dict set pins_before [$net getName] [lsort $pins]
-    }
-}
-
-# REPAIR
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# The resizer judges a net it has buffered by the placement estimate, which
-# lies below the extracted load. Without a margin it left slew and
-# capacitance misses on the extracted wires, so it works 20% inside the
-# limits, and only where a limit is broken.
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
-        || [sta::max_fanout_violation_count]} {
-    set design_args {-slew_margin 20 -cap_margin 20 -verbose}
-    append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-    repair_design {*}$design_args
-}
-
-# On a routed database the moves that rebuild a buffer tree from the global
-# routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
-# cloning and load splits only. Hold is repaired to the margin once any
-# endpoint fails.
-repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
-if {[sta::endpoint_violation_count min]} {
-    repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
-}
-
-# REMAINING HOLD MISSES
-# repair_timing can leave a few endpoints short. Each gets the largest delay
-# cell that its setup slack can take, in front of its pin. The cells add
-# about 0.6, 0.35 and 0.25 ns at the slow corner, and 0.15 ns of setup slack
-# is kept on top. A cell is never taken out again, because remove_buffers
-# stops on the global routes of a routed database (GRT-0703).
-set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd2_1 0.5 sg13g2_dlygate4sd1_1 0.4}
-set inserted 0
-foreach round {1 2 3} {
-    set pins {}
-    foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
-        lappend pins [get_property $end endpoint]
-    }
-    set added 0
-    foreach pin $pins {
-        set setup_slack [get_property $pin slack_max]
-        foreach {cell room} $delay_cells {
-            if {$setup_slack >= $room} {
-                insert_buffer -buffer_cell $cell -load_pins $pin \
-                    -buffer_name eco_hold_$round -net_name eco_hold_net_$round
-                incr added
-                break
-            }
-        }
-    }
-    incr inserted $added
-    if {!$added} {
+# ROUNDS
+# The first round times the nets it changes by their placement estimate, and
+# that overrated the wire delay on long nets, so hold misses of up to 0.14 ns
+# came back once they were extracted. A second round repairs them on the
+# extracted wires.
+set changed 0
+foreach round {1 2} {
+    if {$round > 1 && ![sta::endpoint_violation_count min] && ![sta::max_slew_violation_count]
+            && ![sta::max_capacitance_violation_count]} {
         break
     }
+    if {![eco_round $round $hold_margin]} {
+        break
+    }
+    set changed 1
+    set copy $::env(OBJECTS_DIR)/5_3_eco.odb
+    write_db $copy
+    read_routed_parasitics $copy $::env(RESULTS_DIR)/5_3_eco_round$round.spef
+    file delete $copy
+    report_closure "After ECO round $round"
 }
-utl::info FLW 974 "$inserted delay cells inserted, [sta::endpoint_violation_count min] hold violations left."
-
-# LEGALIZATION
-# Only new and resized cells move.
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $held $name]} {
-        if {[$inst getPlacementStatus] ni {FIRM FIXED COVER LOCKED}} {
-            dict set changed $name 1
-        }
-    } elseif {[lindex [dict get $held $name] 1] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-        dict set changed $name 1
-    }
-}
-set removed 0
-dict for {name state} $held {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-utl::info FLW 975 "[dict size $changed] cells added or resized, $removed removed."
-
-if {[dict size $changed] || $removed} {
-    if {[catch {detailed_placement} error]} {
-        utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
-        detailed_placement -max_displacement {2000 400}
-    }
-}
-dict for {name state} $held {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex $state 0]
-    }
-}
-check_placement -verbose
-
-# GLOBAL ROUTE
-# The resizer has already taken the wires off the nets it changed. Nets whose
-# pins changed in another way, or whose cells moved, lose theirs here.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        lappend pins $name/[[$iterm getMTerm] getName]
-        if {[dict exists $changed $name]} {
-            set moved 1
-        } elseif {[dict exists $held $name]} {
-            lassign [dict get $held $name] status master location orient
-            if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-                set moved 1
-            }
-        }
-    }
-    if {$moved || ![dict exists $pins_before [$net getName]]
-            || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-utl::info FLW 976 "$unrouted nets to route."
-
-# DETAILED ROUTE
-if {$unrouted} {
-    set additional_args ""
-    append_env_var additional_args dbProcessNode -db_process_node 1
-    append_env_var additional_args OR_SEED -or_seed 1
-    append_env_var additional_args OR_K -or_k 1
-    append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-    append additional_args " -verbose 1"
-    set arguments [expr {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
-        [concat $additional_args {-drc_report_iter_step 5}]}]
-    set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log] $arguments]
-    detailed_route {*}$route_args
-
-    # ANTENNAS
-    set round 0
-    while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $round < 3} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr round
-    }
-    if {[check_antennas]} {
-        utl::warn FLW 979 "Antenna violations are left after $round rounds of repair."
-    }
-    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
-        utl::error FLW 977 "The ECO route has [drt::detailed_route_num_drvs] violations or unrouted nets."
-    }
+if {!$changed} {
+    utl::info FLW 978 "The ECO changed nothing."
 }
 
 source $::env(FLOW_SCRIPTS)/route_fences.tcl
-
-# AFTER THE ECO
-if {$unrouted} {
-    set copy $::env(OBJECTS_DIR)/5_3_eco.odb
-    write_db $copy
-    read_routed_parasitics $copy $::env(RESULTS_DIR)/5_3_eco_after.spef
-    file delete $copy
-    report_closure "After the ECO"
-} else {
-    utl::info FLW 978 "The ECO changed nothing."
-}

@@ -113,3 +113,44 @@ upper-left queue copies (-0.221 ns), and the worst hold at macro data
 inputs. The routed database also has 17 slew misses (3.2 ns on the enable
 of the upper-right pair 1 capture copies, whose eight gates sit in the
 channel), 7 capacitance and 13 fanout misses, which the ECO stage repairs.
+
+The ECO stage on run 10
+-----------------------
+
+Stage 6 took 61 minutes: repair inserted 38 buffers and resized 330 cells
+(no delay cell was needed), 646 nets were rerouted to 0 violations, and
+three antenna rounds (24, 5 and 0 nets) followed. Its own figures, on wires
+extracted as sign-off extracts them:
+
+==========================  ==================  ==================
+figure                      before the ECO      after the ECO
+==========================  ==================  ==================
+setup WNS at slow           -0.221 ns (11)      -0.009 ns (1)
+hold WNS at slow            -0.219 ns           +0.120 ns
+hold WNS at fast            -0.180 ns (39)      -0.023 ns (2)
+slew, capacitance, fanout   17, 7, 13           0, 3, 1
+==========================  ==================  ==================
+
+``signoff run --only`` on the final database (bench, size, placement,
+routing, antenna, power, slack, electrical, clocks, constrained, exceptions,
+sdc, equiv, structure, crossings) passed everything but three checks:
+
+- slack: hold -0.023 ns at fast on 2 of 25,832 endpoints (A_DIN of the
+  upper-right pair 1); setup passes at every corner.
+- electrical: 3 pins over 300 fF at slow (314.3 fF), and the scan ports
+  meet a flop with no buffer, because each chain now ends on the flop
+  nearest its ``scan_out`` pin after the ports were buffered.
+- clocks: 152.05 ps of clock-pin slew at typical on ``u_scheduler.sum_valid``
+  against 150 ps; port skew passes.
+
+The project's own checks on the final database: clock latency 2.615 ns
+(pass), scan shift of all 8 chains (pass), floorplan check pass with six
+mouths pending at 61 to 67% and utilization 53.71%. The four-state check of
+the final netlist fails in a new way: ``scan_out[6:0]`` turns unknown at the
+register-port reset during core traffic (69 samples), because the chosen
+chain ends are bits of ``u_scheduler.stall_count``. Why the stall counter
+becomes unknown there has not been analysed.
+
+Not run on run 10: drc, lvs, ir, gatesim, mutants, rtl, coverage, macros,
+grid, parasitics and corners, for lack of time in the session. The NW.b1
+markers of run 9 are expected again, since the floorplan is unchanged.

@@ -22,6 +22,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 9      a2e6148   sign-off        -0.804       -7.157    -0.312      0           6 NW.b1    53.94%       08_gate_copies_eco
 10     a2e6148   global route    0.000        0.0       +0.100      0           not run    53.60%       08_gate_copies_eco
 10     a2e6148   detailed route  -0.221       -1.738    -0.219      0           0 router   53.60%       08_gate_copies_eco
+10     a2e6148   sign-off [#]_   >= 0         0.0       -0.023      0           not run    53.71%       08_gate_copies_eco
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -53,3 +54,7 @@ on the decision paths) from an empty build folder. Its global-route row is
 the flow's own figure after repair, under the flow SDC. Its detailed-route
 row is the timing ECO's figure before the repair, on wires extracted as
 sign-off extracts them (slow corner, hold at slow; -0.180 ns at fast).
+
+.. [#] ``signoff run --only`` without drc, lvs, ir, gatesim, mutants, rtl,
+   coverage, macros, grid, parasitics and corners, on the final database
+   after the timing ECO. Setup passed at every corner; hold is at fast.
