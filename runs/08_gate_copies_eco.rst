@@ -133,10 +133,14 @@ slew, capacitance, fanout   17, 7, 13           0, 3, 1
 
 ``signoff run --only`` on the final database (bench, size, placement,
 routing, antenna, power, slack, electrical, clocks, constrained, exceptions,
-sdc, equiv, structure, crossings) passed everything but three checks:
+sdc, equiv, structure, crossings) with ``--record`` passed everything but
+three checks, and wrote runs/signoff.csv:
 
 - slack: hold -0.023 ns at fast on 2 of 25,832 endpoints (A_DIN of the
-  upper-right pair 1); setup passes at every corner.
+  upper-right pair 1); setup passes at every corner, by 0.0007 ns.
+- power (pass): 271.8 mW against run 9's 218.7 mW. The 1,347 gate copies
+  and their clock tree switch every cycle, and the ECO added buffers; the
+  split of the rise has not been measured. IR drop was not rerun with it.
 - electrical: 3 pins over 300 fF at slow (314.3 fF), and the scan ports
   meet a flop with no buffer, because each chain now ends on the flop
   nearest its ``scan_out`` pin after the ports were buffered.

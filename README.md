@@ -27,7 +27,7 @@ parasitics and corners.
 
 | target | required | measured | state | run |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | setup passes at every corner (run 10); run 9 had -0.804 ns | met (run 10, partial run) | signoff slack |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.0007 ns, setup passes at every corner (run 10); run 9 had -0.804 ns | met (run 10, partial run) | signoff slack |
 | hold at every corner | 50 ps uncertainty, slack >= 0 | -0.023 ns at fast on 2 of 25,832 endpoints, macro data inputs (run 10); run 9 had -0.312 ns | open | signoff slack |
 | placed timing within 5% of the period | WNS >= -0.375 ns | no setup violation at placement, sign-off functional SDC, ideal clocks (run 8) | met | run record "Pair staging and a clean run to global route" |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; port skew passes (run 10; run 9 had 0.88 ns against 0.5 ns) | met | signoff clocks |
@@ -35,7 +35,7 @@ parasitics and corners.
 | electrical limits | Liberty's and the SDC's | 3 pins at up to 314.3 fF against 300 fF; scan ports without a buffer (run 10) | open | signoff electrical |
 | clock insertion delay | at most 3.0 ns over every sink | 2.615 ns (run 10, flow's SPEF) | met | scripts/clock_latency.tcl |
 | starting utilization | 53% plus or minus 1 | 53.71% final (run 10), cells with scan flops and macros over the core | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | 0.16% on VDD, 0.13% on VSS at 218.7 mW, fed at the TopMetal1 and TopMetal2 crossings every 200 um (run 9; not run on run 10) | met (run 9) | signoff ir |
+| static IR drop per rail | 3% | 0.16% on VDD, 0.13% on VSS at 218.7 mW, fed at the TopMetal1 and TopMetal2 crossings every 200 um (run 9); not run on run 10, whose power is 271.8 mW | met (run 9) | signoff ir, power |
 | channel mouths | at most 60% of the tracks | 60 to 67% (run 10); 59 to 61% (run 9) | open | scripts/check_floorplan.py |
 | global route | no overflow | 0 overflow (runs 9 and 10) | met | runs table |
 | detailed route and antennas | no violation | 0 router and 0 antenna violations, sign-off routing and antenna pass (runs 9 and 10) | met | runs table |
@@ -55,7 +55,9 @@ SIGNOFF FAIL: 24 checks pass, drc and record fail, and slack, clocks and
 electrical are open on the pending list. Run 10 closes setup and port skew
 and leaves hold at -0.023 ns, three capacitance misses, unbuffered scan
 ports and one clock-pin slew, but no whole run has been made on it.
-runs/signoff.csv holds the figures of the `--only` run on run 10. Every miss
+runs/signoff.csv holds the figures of the `--only` run on run 10 (setup
++0.0007 ns, hold -0.023 ns, 271.8 mW against run 9's 218.7 mW, the rise
+coming with the clock gate copies and the ECO's buffers). Every miss
 stands in signoff/pending with its figure.
 
 Closed:
