@@ -158,3 +158,25 @@ becomes unknown there has not been analysed.
 Not run on run 10: drc, lvs, ir, gatesim, mutants, rtl, coverage, macros,
 grid, parasitics and corners, for lack of time in the session. The NW.b1
 markers of run 9 are expected again, since the floorplan is unchanged.
+
+Second repair pass
+------------------
+
+Commit 9003aa7 also carries a later version of ``flow/route_eco.tcl``, which
+repeats the repair, legalization and reroute once more when hold, slew or
+capacitance misses remain after the new extraction. It was tried only on a
+copy of run 9's routed database, not on run 10, and it has not been judged by
+sign-off:
+
+==========================  ==================  ==================  ==================
+figure (flow SDC, run 9)    before              one pass            two passes
+==========================  ==================  ==================  ==================
+setup WNS / TNS at slow     -0.804 / -7.159 ns  -0.064 / -0.251 ns  -0.090 / -0.115 ns
+hold WNS at slow / fast     -0.312 / -0.219 ns  -0.113 / -0.138 ns  +0.253 / +0.037 ns
+failing setup / hold        37 / 56             6 / 4               3 / 0
+slew, capacitance, fanout   4, 7, 17            0, 2, 14            0, 2, 12
+run time on 4 threads                           1 h 23 min          2 h 21 min
+==========================  ==================  ==================  ==================
+
+The second pass adds 261 delay cells in all and moves no existing cell. Run
+10's figures above come from the single pass of commit 6c897ae.

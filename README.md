@@ -89,8 +89,10 @@ Open:
 - Hold at fast: -0.023 ns on two macro data inputs after the ECO stage
   (run 10). The ECO saw no hold miss once it had repaired, and its own
   extraction after the reroute reads the same two endpoints at -0.023 ns,
-  so the rerouted wires took the margin away. A second repair round after
-  the reroute is the next step.
+  so the rerouted wires took the margin away. The committed ECO script
+  (9003aa7) repeats the repair after the reroute; on a copy of run 9 it
+  cleared every hold miss, but it has not been run on run 10 or judged by
+  sign-off.
 - Electrical (run 10): three pins at up to 314.3 fF against 300 fF, and the
   scan ports, which the chain ends now drive with no buffer between.
 - Clock-pin slew of 152.05 ps against 150 ps at typical on one flop.
