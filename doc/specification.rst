@@ -12,7 +12,7 @@ block.
 
 The block is ``sgm_engine`` in IHP SG13G2. The core clock runs at 7.5 ns
 (133.3 MHz) and the register port at 20 ns. It holds twelve 256 x 64 path
-memories and one 256 x 32 minima memory, placed flat with about 31,000 cells.
+memories and one 256 x 32 minima memory, placed flat with about 43,000 cells.
 
 This document is the reference for the RTL, the reference model and the
 testbench. The port and register behaviour is detailed in the interface
@@ -349,6 +349,19 @@ the path from ``sum_credit[0]`` to the ``cost_ready`` flop keep at least 0.3 ns
 of setup slack at the slow corner. The flow constraints close the paths into
 the decision flops and ``cost_ready`` at 7.2 ns for this reason, while the
 sign-off constraints time them at the full period.
+
+Size
+====
+
+The block was first planned at about 31,000 cells. Trial synthesis of the
+four-lane RTL, before scan and before the flow's buffering, gave 43,332 cells
+with 11,311 flops and 0.876 mm2 of cell area (run record "Trial synthesis:
+lane count"), so the planned size is 43,332 cells at four lanes. The estimate
+left out most of the storage that the schedule needs outside the macros: the
+nine-stage write-back queue (2,025 flops), the lane-to-lane delay lines (about
+3,000 flops), the read capture beside the macros (768 flops) and the u values
+carried into stage 4. The size check takes the locked ceiling of 62,000 cells,
+twice the first estimate, since synthesis settings alone move a count by half.
 
 Floorplan
 =========

@@ -73,3 +73,7 @@ min = 0.94
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 4572600
