@@ -18,6 +18,9 @@ Clocks and resets
   must be applied together with a reset of the selector's credit state,
   because the engine starts again with 16 credits. After a core reset the
   configuration set must be committed again (write the row count last).
+- Both resets must be asserted at power-up, with ``reg_rst_n`` low before
+  ``rst_n`` rises. A core started before the register port's first reset can
+  take a random commit or stall-count clear.
 - In test mode (``test_mode`` = 1) the reset pins drive the flops directly,
   and ``scan_en`` shifts the 8 chains (7 on ``clk``, 1 on ``reg_clk``) at
   25 MHz.

@@ -284,9 +284,9 @@ on the register side while a request crosses through a two-flop synchronizer,
 and the core's acknowledge returns the same way. The stall count crosses back
 as a held snapshot on the same kind of handshake.
 
-The held set and the snapshot have no reset. The set loads only while the
-request is low and the acknowledge has been seen low, and the snapshot only
-when a request reaches the core. A reset of either domain therefore never
+The held set, the stall-count clear flag and the snapshot have no reset. The
+set and the clear flag load only while the request is low and the acknowledge
+has been seen low, and the snapshot only when a request reaches the core. A reset of either domain therefore never
 changes a value while the other side copies it, and the core takes either the
 whole previous set or the whole new one. With a reset on these registers, a
 reset asserted just before the copying edge would clear the bits at different
@@ -309,6 +309,10 @@ in their own domain. In test mode the pins drive the flops directly.
 - A register port reset returns the registers to their reset values and drops
   ``reg_ack``, which stays low during the reset. The core keeps its sets, its
   counters and its traffic.
+- Both resets must be asserted at power-up, and the register port reset must
+  begin before the core reset ends. The register port's handshake flops are
+  unknown until its first reset, and a core that runs before it can take a
+  commit of an unchecked set or a stall-count clear.
 - A handshake between the domains recovers from a reset of either side. A
   request that the core had not acknowledged when it was reset is carried out
   after the core leaves reset. A request abandoned by a register port reset

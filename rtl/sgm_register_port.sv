@@ -104,13 +104,11 @@ module sgm_register_port (
       row_count <= 11'd64;
       commit_request <= 1'b0;
       stall_request <= 1'b0;
-      stall_clear_held <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (reg_req) begin
             if (reg_addr == ADDRESS_STALLS) begin
-              stall_clear_held <= reg_write;
               state <= STATE_STALL;
             end else if (reg_addr == ADDRESS_ROWS && reg_write) begin
               row_count <= row_count_written;
@@ -167,6 +165,15 @@ module sgm_register_port (
   always_ff @(posedge reg_clk) begin
     if (state == STATE_COMMIT && !commit_request && !commit_acknowledge_seen) begin
       commit_data <= {penalty_small, penalty_large, strip_width, row_count};
+    end
+  end
+
+  // The clear flag is held data like the set. It has no reset and loads only
+  // while both sides are idle, because the core reads it in the cycle that
+  // takes the request and a port reset would otherwise drop it at any time.
+  always_ff @(posedge reg_clk) begin
+    if (state == STATE_STALL && !stall_request && !stall_acknowledge_seen) begin
+      stall_clear_held <= reg_write;
     end
   end
 

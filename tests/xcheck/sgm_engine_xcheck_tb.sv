@@ -268,11 +268,23 @@ module sgm_engine_xcheck_tb;
     test_mode = 1'b0;
     scan_in = 8'd0;
 
-    // Every flop is unknown here, and the register port stays so until its own reset
+    // Every flop is unknown here, and both domains are reset at power-up
     repeat (4) @(posedge clk);
     $display("XCHECK at power-up: cost_ready %b, sum_valid %b, reg_ack %b", cost_ready, sum_valid, reg_ack);
-    core_reset("core reset from power-up");
-    phase = "core traffic, register port not yet reset";
+    fork
+      core_reset("core reset from power-up");
+      begin
+        @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b0;
+        repeat (RESET_HOLD_CYCLES) @(posedge reg_clk);
+        @(negedge reg_clk);
+        #0.5;
+        reg_rst_n = 1'b1;
+        reg_req = 1'b0;
+      end
+    join
+    phase = "core traffic, register port idle";
     repeat (200) @(posedge clk);
 
     register_reset("register port reset during core traffic");
