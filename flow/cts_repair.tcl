@@ -14,6 +14,53 @@ detailed_placement
 # CLOCK TREE
 report_clock_skew -setup -digits 3
 
+# TRUNK SINKS
+# The tree builder hangs a few registers straight on its trunk nets, whose
+# far ends see the slowest edges of the tree (u_scheduler.sum_valid had
+# 152 ps at typical against the 150 ps allowed, and 0.35 ns in the estimate
+# here, where leaf sinks stay under 0.1 ns). Each register clocked from a net
+# that also drives tree buffers gets a leaf buffer of its own beside it.
+# A buffer or inverter that the net feeds, other than a dummy load
+proc tree_buffer {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]
+            || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_sinks {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+        if {[tree_buffer $iterm]} {
+            lappend trunk_sinks $pin
+            break
+        }
+    }
+}
+set index 0
+foreach pin $trunk_sinks {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_trunk_sink_$index -net_name clknet_trunk_sink_$index
+    incr index
+}
+utl::info FLW 940 "[llength $trunk_sinks] registers on trunk nets given a leaf buffer."
+
 # REPAIR
 # Setup and hold together, the hold with the flow's margin. The buffers that
 # land beside the macro pins join their channel before legalization.

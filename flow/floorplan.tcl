@@ -116,6 +116,20 @@ if {$core_ury > $column_top} {
     lappend keep_outs [list $column_x $column_top $core_urx $core_ury]
 }
 
+# WELL HALO
+# A cell's n-well reaches 0.24 um past its west and east edges, and each
+# macro has an n-well strip of its own along its west edge. A filler that
+# abutted the column joined the two and left 1.66 um of p-well to the next
+# strip inside the macro, under the 1.8 um of rule NW.b1. Rows beside each
+# macro, and the rows just above and below it, therefore end 5 sites short
+# of the column.
+set well_halo [expr {5 * $site_width}]
+foreach inst $stack {
+    lassign [box_of $inst] llx lly urx ury
+    lappend keep_outs [list [expr {$column_x - $well_halo}] [expr {$lly - $row_height}] \
+        $column_x [expr {$ury + $row_height}]]
+}
+
 set site [[lindex [$block getRows] 0] getSite]
 set site_dbu [$site getWidth]
 foreach box $keep_outs {

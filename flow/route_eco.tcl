@@ -63,6 +63,60 @@ proc report_closure {stage} {
         [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout."
 }
 
+# NEXT DRIVE STRENGTH
+# Returns the smallest larger size of the cell's own function, or "".
+proc next_size {inst} {
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [$master getName] -> other]
+                    && $other > $size && ($best eq "" || $other < $best_size)} {
+                set best [$master getName]
+                set best_size $other
+            }
+        }
+    }
+    return $best
+}
+
+# DRIVERS OVER THEIR CAPACITANCE LIMIT
+# repair_design times the nets that it could buffer by the placement
+# estimate, which lies under the extracted load, and left drivers up to 5%
+# over their limit on the extracted wires. Each such driver takes the next
+# drive strength of its cell, whose limit is twice as high.
+proc upsize_overloaded {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators -max_count 1000
+    set text [sta::redirect_string_end]
+    set upsized 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/[^/\s]+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::warn FLW 981 "Capacitance violation on $name, which is not an instance."
+            continue
+        }
+        set larger [next_size $inst]
+        if {$larger eq ""} {
+            utl::warn FLW 982 "No larger cell for $name ([[$inst getMaster] getName])."
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        incr upsized
+    }
+    utl::info FLW 983 "$upsized drivers over their capacitance limit upsized."
+}
+
 # ECO ROUND
 # Cells already placed stay where they are, and only the nets that the round
 # changes are routed again. Returns the number of nets routed.
@@ -107,6 +161,8 @@ proc eco_round {round hold_margin} {
     # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
     # cloning and load splits only. Hold is repaired to the margin once any
     # endpoint fails.
+    upsize_overloaded
+
     repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
     if {[sta::endpoint_violation_count min]} {
         repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose

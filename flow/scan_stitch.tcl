@@ -272,6 +272,37 @@ foreach chain $chains {
 }
 set chains $moved
 
+# PORT BUFFERS
+# Stitching joins the scan ports straight to flops, so each port gets a
+# buffer beside its pin, as the other ports got one before placement. An
+# input buffer that is already there is kept. Hook scripts run inside a
+# procedure, so the procedures below share the master and core by '::'.
+set ::port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set ::scan_core [$block getCoreArea]
+
+proc buffer_at_pin {bterm name} {
+    set block [ord::get_db_block]
+    set port_buffer $::port_buffer
+    set core $::scan_core
+    set inst [odb::dbInst_create $block $port_buffer $name]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc input_buffer_output {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    return ""
+}
+
 # STITCHING
 set scan_enable [[$block findBTerm scan_en] getNet]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -283,6 +314,14 @@ foreach chain $chains {
         set previous [odb::dbNet_create $block "scan_in\[$index\]"]
         $scan_in connect $previous
     }
+    set buffered [input_buffer_output $previous]
+    if {$buffered eq "" || $buffered eq "NULL"} {
+        set buffer [buffer_at_pin $scan_in scan_in_buffer_$index]
+        set buffered [odb::dbNet_create $block scan_in_buffered_$index]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $buffered
+    }
+    set previous $buffered
     foreach inst $chain {
         [$inst findITerm SCE] connect $scan_enable
         [$inst findITerm SCD] connect $previous
@@ -304,7 +343,11 @@ foreach chain $chains {
             break
         }
     }
-    $scan_out connect $previous
+    set buffer [buffer_at_pin $scan_out scan_out_buffer_$index]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $buffered
+    $scan_out connect $buffered
 
     set domain [expr {$index < $core_chains ? "clk" : "reg_clk"}]
     puts $report "chain $index $domain [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
