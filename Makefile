@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts detail-route route final gds views ci-flow ci \
 	timing-place timing-cts timing-route timing-final check-floorplan clock-latency \
-	pictures power-sources signoff-early signoff clean-flow
+	pictures power-sources signoff-early signoff clean-flow eco-rtl
 
 # FLOW STAGES
 # A stage is redone when the content of its inputs changes, not their dates
@@ -140,3 +140,14 @@ ci:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ECO REVISION
+# The frozen rtl/ stays as it is. The ECO's RTL is a copy with eco/rtl.patch
+# applied, and a hunk that does not apply exactly fails the target.
+ECO_BUILD ?= $(CURDIR)/build/eco
+
+eco-rtl:
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -p1 -d $(ECO_BUILD) --fuzz=0 --forward --batch --no-backup-if-mismatch < eco/rtl.patch

@@ -110,3 +110,93 @@ is identical to the trace committed before. CI replays the same stimulus on
 the current RTL and compares every port in every cycle. From here an RTL
 change needs a reason from a report, a review or a failing test, and a change
 of the hold loop must pass this comparison and get a row in the table above.
+
+ECO revision
+============
+
+The ECO revision reads the two pins that the base leaves unread. Its RTL is
+the frozen RTL with ``eco/rtl.patch`` applied (``make eco-rtl`` writes it to
+``build/eco/rtl``). The block requirements (section ECO) ask for a credit
+return of 0 to 3 credits and a registered pause that holds issue in the cycle
+after it rises. The specification (sections ECO provisions and ECO revision)
+and review row R9 fix the ``cost_ready`` rule as the base rule and not the
+pause of the cycle before.
+
+What changed
+------------
+
+Both changes sit in ``sgm_scheduler``. The top only connects ``sum_credit``
+and ``sum_pause`` to it.
+
+- The next value of the ready flops is the base value and not ``sum_pause``.
+  The nine decision copies and the ``cost_ready`` port flop all take it, so
+  these ten flops are the pause register, and ``advance`` is low in the cycle
+  after the pin is high. ``sum_pause`` reaches them through one gate after
+  the select, on the same net as ``sum_credit[0]``.
+- ``credit_return`` is two bits wide. Both credit flags take the OR of the
+  two bits, and the counter adds the two-bit value before the cap at 16. The
+  counter keeps its five bits.
+
+The bank-hold flags, the flush counter, the queue shift enables and the input
+register load are unchanged, and no flop is added. A separate pause flop
+feeding ``advance`` would need a skid register behind the input register,
+because ``cost_ready`` for the next cycle is already set when the pin is
+seen.
+
+We synthesized the scheduler alone with yosys (``read_slang``, ``keep`` on the
+decision copies as in the flow, ABC mapped to the slow library at 7.5 ns).
+These are estimates for the layout ECO, which edits the routed netlist and
+does not synthesize again:
+
+=====================================  ==========  ==========
+figure                                 base        ECO
+=====================================  ==========  ==========
+flops in the scheduler                 383         383
+mapped cells, scheduler                1,930       1,937
+mapped cells, credit and ready logic   39          43
+=====================================  ==========  ==========
+
+The credit and ready logic (counter next value, both credit flags, the ready
+select and the pause gate) was also mapped on its own. If the layout ECO
+replaces that whole cone, it removes 39 cells and places 43, well inside the
+250 cells that the requirements allow.
+
+How it was shown
+----------------
+
+- Port trace with both pins tied low. ``eco/port_trace_pins_low.sh --check``
+  renames the patched top, wraps it with ``sum_credit[1]`` and ``sum_pause``
+  tied low and runs ``scripts/port_trace.sh`` on it. The trace bench and the
+  frozen trace are unchanged. Result: ``TRACE PASS: 20000 clk cycles from
+  seed 1 match the frozen trace``.
+- The trace bench drives random values on both pins in every cycle, so
+  ``scripts/port_trace.sh --rtl build/eco/rtl --check`` cannot match with the
+  pins live. It gives ``TRACE FAIL: first difference at clk cycle 12, port
+  cost_ready: 0, frozen 1``, which is the first pause that the ECO obeys.
+- Cycle model. ``model/scheduler.py --replay`` runs the model on the inputs
+  of a port trace, with the strip sets from the trace bench's log, and
+  compares ``cost_ready`` and ``sum_valid`` in every cycle. All 20,000 cycles
+  match on the frozen trace with the base model, and on the trace of the
+  patched RTL with the pins live with ``--revision eco``. The live trace with
+  the base model differs in 14,624 cycles. A scan of the live trace
+  finds 9,916 cycles with ``sum_pause`` high out of reset, ``cost_ready``
+  never high in the cycle after one, and ``sum_valid`` never high two cycles
+  after one.
+- Four-state simulation. ``scripts/xcheck.sh`` on the patched files, whose
+  bench holds both pins low, gives ``XCHECK PASS: cost_ready, sum_valid,
+  reg_ack and scan_out known in every cycle after reset``.
+- Equivalence of the scheduler, run by hand with yosys and not kept in the
+  repository. ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` compare
+  the base scheduler with the patched one with ``credit_return[1]`` and
+  ``pause`` tied to 0, and prove all 892 ``$equiv`` cells. With ``pause``
+  tied to 1 the same run leaves one unproven.
+
+Not run for the ECO revision:
+
+- a bench run with pause pulses and two-bit credits, which the testbench does
+  not have yet, so no sum was compared with the reference model while the
+  pins were live
+- synthesis of the whole engine and the layout ECO
+- timing of ``sum_pause`` and ``sum_credit[1]`` to the ready flops and the
+  credit counter
+- scan and sign-off with the ECO's own configuration

@@ -154,3 +154,99 @@ access in the first cycle after a reset ends   taken: ``reg_req`` raised in the 
 A core reset returns the core's sets to the reset values (P1 8, P2 96, W 256,
 R 64) while the register port keeps its own values, so after a core reset the
 set must be committed again.
+
+ECO revision
+============
+
+The ECO revision has the same ports, timing budgets and registers. Two inputs
+change their function, and everything not stated here is as in the base
+revision above.
+
+==============  ======================================  ===============================================
+port            base revision                           ECO revision
+==============  ======================================  ===============================================
+``sum_credit``  bit 0: one credit returned; bit 1 not   credits returned in this cycle, unsigned (0 to 3)
+                read
+``sum_pause``   not read                                pause: the engine holds in the next cycle
+==============  ======================================  ===============================================
+
+Credits
+-------
+
+In each cycle the value of ``sum_credit`` returns that many credits, and they
+count from the next cycle on. Each beat presented with ``sum_valid`` takes
+one, at the edge before the cycle in which it is presented. The count starts
+at 16 after a core reset and is capped at 16: credits that would take it
+above 16 are dropped without any other effect. A selector that returns more
+than it holds therefore loses the excess. The engine presents no beat while
+it holds no credit.
+
+Pause
+-----
+
+``sum_pause`` high in cycle n (at the rising edge of ``clk`` that ends n)
+holds the engine in cycle n+1. In a held cycle ``cost_ready`` is low, no cost
+beat is taken, no sum beat is issued and no credit is taken. Cycle n itself
+is not held. The pause never changes the sums, the beat order or the framing
+of a strip.
+
+For a pin that is high from cycle n to cycle m:
+
+- ``cost_ready`` follows the base rule in n, is low from n+1 to m+1 and
+  follows the base rule again from m+2.
+- ``sum_valid`` can be high in n+1 (a beat issued in n), is low from n+2 to
+  m+2 and can be high again from m+3.
+
+In this example the pin is high in cycles 10 to 12, the input offers a beat in
+every cycle, credit is in hand and no bank hold is due. Beat B, taken in the
+rise cycle 10, waits in the input register and advances in cycle 14, together
+with the transfer of beat C:
+
+==================  ===  ===  ===  ===  ===  ===  ===
+cycle               9    10   11   12   13   14   15
+==================  ===  ===  ===  ===  ===  ===  ===
+``sum_pause``       0    1    1    1    0    0    0
+``cost_ready``      1    1    0    0    0    1    1
+cost beat taken     A    B                   C    D
+``sum_valid``       1    1    1    0    0    0    1
+==================  ===  ===  ===  ===  ===  ===  ===
+
+Each held cycle in which the pipeline holds a beat is a stall. It delays
+every beat in the pipeline by one cycle and counts in the stall count. The
+throughput and latency figures of the base revision hold with ``sum_pause``
+low.
+
+Requests that meet in the ECO revision
+--------------------------------------
+
+================================================  ==========================================================
+case                                              outcome
+================================================  ==========================================================
+pause rises in the cycle a cost beat transfers    the beat is taken and waits in the input register; no
+                                                  beat is taken in the held cycles, and it advances in the
+                                                  first cycle after them with ``cost_ready`` high
+pause in the cycle a sum beat is issued           the beat is presented in the next cycle and takes its
+                                                  credit; the pause holds the cycle after
+pause and credit return in one cycle              the credits count from the next cycle, which is held;
+                                                  at a count of 0 with one credit returned, ``cost_ready``
+                                                  rises one cycle after the pin falls (no bank hold due)
+credits returned in the cycle a beat takes one    the count moves by the credits returned minus one, up
+                                                  to 16
+return that would take the count above 16         the excess is dropped and the count is 16
+pause during a credit hold                        ``cost_ready`` rises in the first cycle with credit in
+                                                  hand that the pause does not hold
+pause during a bank hold                          the bank hold ends in the same cycle as without the
+                                                  pause; ``cost_ready`` rises in the first cycle that
+                                                  neither holds
+pause during a flush                              the flush advances wait and go on after the held
+                                                  cycles; flush bubbles still leave with ``sum_valid`` low
+pause at a strip's last or first beat             beat counts and framing are unchanged; the set waiting
+                                                  in the core when the first beat transfers applies to
+                                                  that strip
+``sum_pause`` or ``sum_credit`` in a core reset   ignored up to and including the second ``clk`` edge
+                                                  after ``rst_n`` rises; the count is 16 after the reset
+access in the first cycle after a core reset      a beat offered in the first ``clk`` cycle after
+                                                  ``rst_n`` rises transfers within 4 cycles with
+                                                  ``sum_pause`` low; a pause sampled after the core has
+                                                  left reset delays it by its held cycles
+================================================  ==========================================================

@@ -354,6 +354,121 @@ of setup slack at the slow corner. The flow constraints close the paths into
 the decision flops and ``cost_ready`` at 7.2 ns for this reason, while the
 sign-off constraints time them at the full period.
 
+The rules of the ECO revision follow in the next section.
+
+ECO revision
+============
+
+The ECO revision is the base revision with two changes in the scheduler's hold
+loop. It reads ``sum_credit`` as a count of returned credits and it reads
+``sum_pause``. The beat order, the pipeline, the latency, the flush, the bank
+holds, the configuration and the resets are those of the base revision. The
+revision is built from the frozen RTL with the patch in ``eco/``
+(``make eco-rtl``). The cycle model ``model/scheduler.py`` gives
+``cost_ready``, ``sum_valid`` and the credit count of either revision in every
+cycle, the base by default and the ECO revision with ``--revision eco``.
+
+Credit return
+-------------
+
+In every cycle ``sum_credit`` returns as many credits as its unsigned value
+(0 to 3). A beat issued in cycle c (the output register loads it at the edge
+that ends c, and ``sum_valid`` is high in c+1) takes one credit. The count
+moves by::
+
+    count(c+1) = min(16, count(c) + returned(c) - issued(c))
+
+A credit is available in c+1 when count(c+1) is at least 1, and the scheduler
+predicts this in c as in the base revision, with any nonzero return counting
+as a return. The counter keeps its five bits.
+
+The count is capped at 16, the selector's buffer. A selector that returns more
+credits than it holds pushes the sum above 16, and the excess is dropped with
+no other effect. The count then reads 16, so the engine never counts on more
+room than the selector's buffer. For example, a count of 15 with a beat
+issued and 3 credits returned gives 16, and a count of 16 with 2 returned and
+no beat issued stays at 16. The base rule that a return at 16 is
+ignored is the one-bit case of the same cap.
+
+Pause
+-----
+
+``sum_pause`` is sampled at the rising edge of ``clk``, like ``sum_credit``,
+and "high in cycle n" means high at the edge that ends n. The pause is
+registered in the ``cost_ready`` flop and its copies in the decision, so
+that a pause in cycle n holds the engine in cycle n+1 and never in n itself::
+
+    cost_ready(c+1) = credit available in c+1 and no bank hold in c+1 and not sum_pause(c)
+    advance(c)      = (input register valid or flushing) and cost_ready(c)
+
+The ``cost_ready`` rule is the base rule and not the pin of the cycle before.
+A held cycle is a cycle with ``cost_ready`` low because of the pause. In it no
+stage moves, no beat is issued, no credit is taken and no cost beat is taken.
+
+For a pause that is high from cycle n to cycle m (n <= m) and low in n-1 and
+m+1:
+
+- The rise cycle n follows the base rule. The engine may advance in n, issue
+  a beat, which is presented with ``sum_valid`` in n+1 and takes its credit,
+  and take a cost beat.
+- Cycles n+1 to m+1 are held, one for every cycle in which the pin is high.
+  ``cost_ready`` is low in each of them, and ``sum_valid`` is low from n+2 to
+  m+2.
+- In the fall cycle m+1 the pin is low, but the cycle is still held, because
+  it carries the pause sampled at the end of m.
+- Cycle m+2 follows the base rule again. It is the first cycle after the
+  pause in which a beat can be issued, and that beat is presented in m+3.
+
+A one-cycle pulse in n therefore holds n+1 only. Pulses in n and n+2 hold n+1
+and n+3, and n+2 follows the base rule. A pause that comes while
+``cost_ready`` is low for lack of credit or for a bank hold adds nothing to
+that hold, and the engine resumes in the first cycle that neither holds.
+
+Beat taken as the pause rises
+-----------------------------
+
+``cost_ready`` in the rise cycle n follows the base rule, so the engine can
+take a cost beat in n. That beat is in the input register from n+1 and waits
+there through the held cycles. No other beat is taken meanwhile, because
+``cost_ready`` is low in every held cycle, and the beat advances in the first
+cycle from m+2 on in which ``cost_ready`` is high. It is never overwritten and
+no skid storage is needed. A pause acting on the same cycle's ``cost_ready``
+would not help, because ``cost_ready`` is a flop and was set for n+1 before
+the pin was seen.
+
+Pause with other holds
+----------------------
+
+- Credits returned in a cycle count from the next cycle whatever the pause
+  does, and a held cycle takes none. With a count of 0, one credit returned
+  and the pin high in n, the count is 1 in n+1 and ``cost_ready`` is low in
+  n+1. ``cost_ready`` rises in n+2 if the pin was low in n+1 and no bank hold
+  is due.
+- During a flush the held cycles hold the flush advances as well. Flushing
+  stays high and the remaining flush advances continue from m+2, and the
+  bubbles still leave with ``sum_valid`` low. No cost beat is taken in a held
+  cycle, so a held cycle never ends a flush. A first beat of the next strip
+  taken in the rise cycle n ends it, as in the base revision.
+- A bank hold and a pause can overlap. The write-back queue shifts in every
+  cycle of a bank hold, held by the pause or not, so the bank hold ends in
+  the same cycle as without the pause. A held cycle outside a bank hold
+  shifts no queue entry, like any other hold, so a pause never starts or
+  lengthens a bank hold. ``cost_ready`` rises in the first cycle in which
+  neither holds and a credit is available.
+- At a strip boundary the pause changes no framing. Every strip keeps its 4
+  W ceil(R / 4) + 24 beats, and the set waiting in the core when a strip's
+  first beat transfers applies to that strip. A last beat taken in the rise
+  cycle waits in the input register, and the flush starts when it advances.
+- A held cycle in which stages 1 to 6 hold a beat is a stall. It adds one cycle
+  to the latency of every beat in the pipeline and to the stall count.
+- The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
+  rises. Both pins are ignored at every edge up to and including that one,
+  so a pause sampled there holds nothing, and the count starts at 16.
+  ``cost_ready`` is low throughout the reset, as in the base revision.
+
+The throughput and latency limits of the specification apply with
+``sum_pause`` low.
+
 Size
 ====
 
