@@ -162,3 +162,29 @@ reviews of changes to the architecture.
      - ``scripts/crossing_registers.sh`` (fails on a reset on either
        register, seen on the previous register port); sign-off crossings
        (qualified entries)
+   * - R17
+     - high
+     - The stall-count clear flag is read by the core in the cycle that takes
+       a stall-count request, but it had an asynchronous reset and loaded at
+       the rise of ``reg_req``. A register port reset in that cycle dropped
+       ``stall_clear`` between core clock edges, with the 32 count flops as
+       its loads, so the count could be cleared in part.
+     - The flag is held data like the committed set. It has no reset and
+       loads only while the request is low and the acknowledge has been seen
+       low.
+     - bench run ``stall_clear_reset`` (port reset in the take cycle, flag
+       and clear assertions); ``scripts/crossing_registers.sh`` (fails on the
+       previous register port); port trace against the frozen revision
+   * - R18
+     - high
+     - The core ran while the register port had never been reset. The
+       port's handshake flops then hold random values, and the core can take
+       a commit of an unchecked set or a stall-count clear. RTL simulation
+       hid it, and the four-state check of the final netlist showed the stall
+       count unknown.
+     - Both resets must be asserted at power-up, with the register port
+       reset starting before the core reset ends (specification, Resets;
+       integration notes). No RTL can tell a port that was never reset from
+       one that was.
+     - ``scripts/xcheck.sh`` on RTL and on the final netlist, with both
+       resets at power-up
