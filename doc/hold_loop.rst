@@ -185,7 +185,7 @@ How it was shown
 - Four-state simulation. ``scripts/xcheck.sh`` on the patched files, whose
   bench holds both pins low, gives ``XCHECK PASS: cost_ready, sum_valid,
   reg_ack and scan_out known in every cycle after reset``.
-- Equivalence of the scheduler, run by hand with yosys and not kept in the
+- Equivalence of the scheduler, a one-off yosys run not kept in the
   repository. ``equiv_make``, ``equiv_simple`` and ``equiv_induct`` compare
   the base scheduler with the patched one with ``credit_return[1]`` and
   ``pause`` tied to 0, and prove all 892 ``$equiv`` cells. With ``pause``
