@@ -133,6 +133,7 @@ ci:
 	signoff run signoff/sgm_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 	scripts/xcheck.sh
 	scripts/crossing_registers.sh
+	scripts/held_data.sh
 	scripts/port_trace.sh --check
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_3_place_gp.odb

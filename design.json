@@ -42,6 +42,7 @@
       "+test=commit_boundary",
       "+test=core_reset",
       "+test=register_reset",
+      "+test=stall_clear_reset",
       "+test=registers"
     ]
   },

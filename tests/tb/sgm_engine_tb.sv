@@ -1248,6 +1248,99 @@ module sgm_engine_tb;
     finish_run();
   endtask
 
+  task automatic run_stall_clear_reset();
+    real fractions [4] = '{0.1, 0.35, 0.6, 0.9};   // of the clk period
+    logic [31:0] ignored;
+    logic [31:0] value;
+    int cycles;
+    int cleared_count;
+    int continued_count;
+    longint abandoned_low;
+    longint abandoned_high;
+    longint continued_low;
+    longint continued_high;
+    longint cleared_low;
+    longint cleared_high;
+    bit continued;
+    bit cleared;
+    watchdog_cycles = 12000;
+    gap_policy = GAP_RANDOM;
+    gap_percent = 20;
+    credit_policy = CREDIT_BURSTS;
+    cleared_count = 0;
+    continued_count = 0;
+
+    // The credit-stress strips carry traffic long enough for every offset
+    load_case("credit_stress");
+    start_up();
+    play_strips(0, strip_count - 1);
+
+    // The port raises its request flop at the second reg_clk rise after
+    // reg_req. The core takes the clear in the clk cycle that starts at the
+    // second clk rise after that flop, once the request has crossed the
+    // two-flop synchronizer. The reset sweeps the cycles from the first to the
+    // third clk rise, so the take cycle is hit even if the crossing takes one
+    // cycle more.
+    for (int clk_edges = 1; clk_edges <= 3; clk_edges++) begin
+      foreach (fractions[i]) begin
+        // Count from a known clear
+        stall_clear();
+        while (stall_total - clear_high < 30)
+          @(negedge clk);
+        check_mid_traffic();
+
+        // Port reset around the take cycle of a clear
+        fork
+          begin
+            reg_access(1'b1, 4, next_random(), ignored, 0, cycles);
+          end
+          begin
+            @(posedge reg_req);
+            repeat (2) @(posedge reg_clk);
+            repeat (clk_edges) @(posedge clk);
+            #(fractions[i] * period_ns);
+            reg_rst_n = 1'b0;
+          end
+        join
+        abandoned_low = req_stall_low;
+        if (reg_req !== 1'b0)
+          fail("request left high across the reset");
+        wait_reg_clk(3);
+        #0.5;
+        reg_rst_n = 1'b1;
+        abandoned_high = stall_total;
+
+        // The count read next is either continued or cleared inside the abandoned handshake
+        reg_access(1'b0, 4, 32'd0, value, CORE_ACK_CYCLES, cycles);
+        continued_low = req_stall_low - clear_high;
+        continued_high = ack_stall_high - clear_low;
+        cleared_low = req_stall_low - abandoned_high;
+        cleared_high = ack_stall_high - abandoned_low;
+        continued = longint'(value) >= continued_low && longint'(value) <= continued_high;
+        cleared = longint'(value) >= cleared_low && longint'(value) <= cleared_high;
+        $display("port reset %0.2f ns after clk rise %0d of the request: stall count %0d, continued %0d to %0d, cleared %0d to %0d",
+                 fractions[i] * period_ns, clk_edges, value, continued_low, continued_high, cleared_low, cleared_high);
+        if (!continued && !cleared)
+          fail($sformatf("stall count reads %0d after the abandoned clear, neither continued nor cleared", value));
+        if (cleared && !continued) begin
+          cleared_count++;
+          clear_low = abandoned_low;
+          clear_high = abandoned_high;
+        end else if (cleared) begin
+          clear_high = abandoned_high;
+        end else begin
+          continued_count++;
+        end
+      end
+    end
+    $display("abandoned clears: %0d cleared, %0d continued, %0d either", cleared_count, continued_count,
+             3 * $size(fractions) - cleared_count - continued_count);
+
+    drain(20);
+    stall_read_check();
+    finish_run();
+  endtask
+
   task automatic run_registers();
     watchdog_cycles = 20000;
     load_case("registers");
@@ -1353,6 +1446,7 @@ module sgm_engine_tb;
       "commit_boundary": run_commit_boundary();
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
+      "stall_clear_reset": run_stall_clear_reset();
       "registers": run_registers();
       default: begin
         fail({"unknown run ", test_name});
