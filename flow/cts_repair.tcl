@@ -20,6 +20,10 @@ report_clock_skew -setup -digits 3
 # 152 ps at typical against the 150 ps allowed, and 0.35 ns in the estimate
 # here, where leaf sinks stay under 0.1 ns). Each register clocked from a net
 # that also drives tree buffers gets a leaf buffer of its own beside it.
+# The estimate is renewed first, since insert_buffer stops on the stale one
+# that legalization leaves (EST-0104).
+estimate_parasitics -placement
+
 # A buffer or inverter that the net feeds, other than a dummy load
 proc tree_buffer {iterm} {
     set inst [$iterm getInst]
