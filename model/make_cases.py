@@ -109,6 +109,17 @@ SCENARIOS = {
         (16, 1, 8, 224, ridge, True, None),
         (64, 8, 8, 96, mixture, False, None),
     ],
+    "pause_boundary": [
+        (16, 4, 8, 96, uniform, True, None),
+        (20, 5, 12, 80, scene, True, None),
+        (16, 1, 30, 40, extreme, True, None),
+        (24, 8, 4, 200, mixture, True, None),
+        (16, 4, 20, 180, uniform, True, None),
+        (32, 3, 8, 96, scene, True, None),
+        (16, 6, 60, 61, ridge, True, None),
+        (20, 4, 0, 0, uniform, True, None),
+    ],
+    "pause_bank_hold": [(18, 16, 10, 100, scene, True, None)] * 8,
 }
 
 

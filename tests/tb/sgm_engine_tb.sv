@@ -70,6 +70,8 @@ module sgm_engine_tb;
   // RUN SELECTION
 
   string test_name;
+  string revision;
+  bit eco_revision;
   int seed;
   int watchdog_cycles;
   int errors;
@@ -110,6 +112,9 @@ module sgm_engine_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "base";
+    eco_revision = revision == "eco";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.5;
     if (!$value$plusargs("trace_from=%d", trace_from))
@@ -217,7 +222,7 @@ module sgm_engine_tb;
   // SOURCE, SELECTOR AND PIPELINE STATE
 
   typedef enum int {GAP_NONE, GAP_ONE_IN_16, GAP_RANDOM} gap_policy_t;
-  typedef enum int {CREDIT_PROMPT, CREDIT_BURSTS, CREDIT_WRAPS, CREDIT_RANDOM} credit_policy_t;
+  typedef enum int {CREDIT_PROMPT, CREDIT_BURSTS, CREDIT_WRAPS, CREDIT_RANDOM, CREDIT_HELD} credit_policy_t;
 
   gap_policy_t gap_policy;
   int gap_percent;
@@ -444,6 +449,324 @@ module sgm_engine_tb;
     endcase
   endfunction
 
+  // ECO REVISION STATE
+
+  typedef enum int {PAUSE_LOW, PAUSE_PULSES, PAUSE_BURSTS} pause_policy_t;
+  typedef enum int {ON_TRANSFER, ON_ISSUE} pause_event_t;
+
+  localparam int READY_RISE = 3;            // cycle after the release of rst_n with cost_ready high
+  localparam int MAX_PLANS = 32;
+  localparam int HISTORY = 64;
+  localparam int MAX_BANK_HOLDS = 64;
+
+  bit two_bit_credits;
+  int directed_return;
+  int credited_ahead;                       // beats whose credit went back before they arrived
+  int returns_seen [4][2];
+  int count_seen [CREDITS + 1];
+  int cap_events [2];
+  int credits_dropped;
+
+  pause_policy_t pause_policy;
+  int pause_percent;
+  int pause_left;
+  int pause_gap_left;
+  bit pause_pin;
+  bit pause_sampled;
+  bit reset_pins_high;
+  bit [7:0] ramp_pause;                     // ramp cycles with the pin forced high
+  int ramp_held;
+  int ramp_rise;
+  int holds_pause;
+  int pause_rises;
+  int rises_with_transfer;
+  int rises_with_issue;
+
+  int plan_count;
+  int plan_beat [MAX_PLANS];
+  pause_event_t plan_event [MAX_PLANS];
+  int plan_delay [MAX_PLANS];
+  int plan_length [MAX_PLANS];
+  int plan_start [MAX_PLANS];
+
+  bit window_checks;
+  bit ready_history [HISTORY];
+  bit valid_history [HISTORY];
+  bit taken_history [HISTORY];
+  bit steady_history [HISTORY];
+  int window_rise;
+  int window_first [$];
+  int window_last [$];
+  int windows_by_length [9];
+  int windows_skipped;
+
+  bit bank_learn;
+  bit bank_apply;
+  bit bank_previous;
+  bit advance_previous;
+  int strip_advances;
+  int bank_count;
+  int bank_index;
+  int bank_current;
+  int bank_left;
+  int bank_start [MAX_BANK_HOLDS];          // advances of the strip before the hold
+  int bank_length [MAX_BANK_HOLDS];
+  int bank_mode [MAX_BANK_HOLDS];           // 0 pause before, 1 pause inside, 2 none
+  int bank_offset [MAX_BANK_HOLDS];
+  int bank_pause [MAX_BANK_HOLDS];
+  int bank_outcomes [4];
+
+  initial begin
+    two_bit_credits = 1'b0;
+    directed_return = -1;
+    credited_ahead = 0;
+    foreach (returns_seen[i, j])
+      returns_seen[i][j] = 0;
+    foreach (count_seen[i])
+      count_seen[i] = 0;
+    cap_events = '{0, 0};
+    credits_dropped = 0;
+    pause_policy = PAUSE_LOW;
+    pause_percent = 0;
+    pause_left = 0;
+    pause_gap_left = 0;
+    pause_pin = 1'b0;
+    pause_sampled = 1'b0;
+    reset_pins_high = 1'b0;
+    ramp_pause = '0;
+    ramp_held = 0;
+    ramp_rise = 0;
+    holds_pause = 0;
+    pause_rises = 0;
+    rises_with_transfer = 0;
+    rises_with_issue = 0;
+    plan_count = 0;
+    window_checks = 1'b0;
+    window_rise = 0;
+    foreach (windows_by_length[i])
+      windows_by_length[i] = 0;
+    windows_skipped = 0;
+    bank_learn = 1'b0;
+    bank_apply = 1'b0;
+    bank_previous = 1'b0;
+    advance_previous = 1'b0;
+    strip_advances = 0;
+    bank_count = 0;
+    bank_index = 0;
+    bank_current = 0;
+    bank_left = 0;
+    bank_outcomes = '{0, 0, 0, 0};
+  end
+
+  task automatic add_plan(input pause_event_t event_kind, input int beat, input int delay, input int length);
+    if (plan_count == MAX_PLANS) begin
+      fail("too many pause plans");
+      return;
+    end
+    plan_event[plan_count] = event_kind;
+    plan_beat[plan_count] = beat;
+    plan_delay[plan_count] = delay;
+    plan_length[plan_count] = length;
+    plan_start[plan_count] = -1;
+    plan_count++;
+  endtask
+
+  // Credits of the two-bit return, at most what the selector holds. A return
+  // beyond that is made only where the cap of 16 takes the excess, and the
+  // beats it credited early are then consumed on arrival.
+  task automatic selector_returns_two_bit(input int take, input bit presenting, output int amount);
+    int offer;
+    if (directed_return >= 0) begin
+      amount = directed_return;
+      directed_return = -1;
+    end else begin
+      case (credit_policy)
+        CREDIT_BURSTS: begin
+          if (withhold_left > 0) begin
+            withhold_left--;
+            amount = 0;
+          end else begin
+            amount = 3;
+            if (buffer <= 3)
+              withhold_left = 3 + random_below(38);
+          end
+        end
+        CREDIT_RANDOM: begin
+          if (withhold_left > 0) begin
+            withhold_left--;
+            amount = 0;
+          end else begin
+            if (random_below(48) == 0)
+              withhold_left = 4 + random_below(30);
+            amount = random_below(4);
+          end
+        end
+        CREDIT_HELD: amount = 0;
+        default: amount = 3;
+      endcase
+    end
+    if (amount > buffer)
+      amount = buffer;
+
+    if (spurious_returns && credited_ahead == 0 && amount < 3 && random_below(4) == 0) begin
+      offer = amount + 1 + random_below(3 - amount);
+      if (credit + offer - take > CREDITS && offer > buffer) begin
+        credited_ahead = CREDITS - (credit - take + buffer);
+        credits_dropped += credit + offer - take - CREDITS;
+        cap_events[take]++;
+        if (credited_ahead > take + int'(presenting))
+          fail($sformatf("selector model: %0d credits ahead with %0d beats on their way", credited_ahead,
+                         take + int'(presenting)));
+        amount = offer;
+      end
+    end
+
+    returns_seen[amount][take]++;
+    count_seen[credit]++;
+    buffer -= amount < buffer ? amount : buffer;
+  endtask
+
+  function automatic bit pause_level(input int taken_beat, input int issued_beat);
+    for (int i = 0; i < plan_count; i++) begin
+      if (plan_start[i] < 0
+          && ((plan_event[i] == ON_TRANSFER && taken_beat == plan_beat[i])
+              || (plan_event[i] == ON_ISSUE && issued_beat == plan_beat[i])))
+        plan_start[i] = cycle + plan_delay[i];
+      if (plan_start[i] == cycle && pause_left < plan_length[i])
+        pause_left = plan_length[i];
+    end
+    if (pause_left == 0) begin
+      case (pause_policy)
+        PAUSE_PULSES: begin
+          if (!pause_pin && random_below(100) < pause_percent)
+            pause_left = 1;
+        end
+        PAUSE_BURSTS: begin
+          if (pause_gap_left > 0)
+            pause_gap_left--;
+          else if (random_below(100) < pause_percent) begin
+            pause_left = 1 + random_below(8);
+            pause_gap_left = 1 + random_below(24);
+          end
+        end
+        default: ;
+      endcase
+    end
+    if (pause_left > 0) begin
+      pause_left--;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Rise, held cycles and first issue of a pause from cycle first to last,
+  // with steady input and credit in hand
+  task automatic check_pause_window(input int first, input int last);
+    string ready_text;
+    string taken_text;
+    string valid_text;
+    bit bad;
+    if (!window_checks || last - first + 5 >= HISTORY)
+      return;
+    for (int c = first - 1; c <= last + 2; c++)
+      if (!steady_history[c % HISTORY]) begin
+        windows_skipped++;
+        return;
+      end
+    bad = !ready_history[first % HISTORY] || !taken_history[first % HISTORY]
+          || !valid_history[(first + 1) % HISTORY];
+    for (int c = first + 1; c <= last + 1; c++)
+      bad |= ready_history[c % HISTORY] || taken_history[c % HISTORY] || valid_history[(c + 1) % HISTORY];
+    bad |= !ready_history[(last + 2) % HISTORY] || !taken_history[(last + 2) % HISTORY]
+           || !valid_history[(last + 3) % HISTORY];
+    if (bad) begin
+      ready_text = "";
+      taken_text = "";
+      valid_text = "";
+      for (int c = first - 1; c <= last + 3; c++) begin
+        ready_text = {ready_text, ready_history[c % HISTORY] ? "1" : "0"};
+        taken_text = {taken_text, taken_history[c % HISTORY] ? "1" : "0"};
+        valid_text = {valid_text, valid_history[c % HISTORY] ? "1" : "0"};
+      end
+      fail($sformatf("pause high in cycles %0d to %0d: from cycle %0d cost_ready %s, beats taken %s, sum_valid %s",
+                     first, last, first - 1, ready_text, taken_text, valid_text));
+    end
+    windows_by_length[last - first + 1 < 8 ? last - first + 1 : 8]++;
+  endtask
+
+  task automatic record_pause(input bit ready, input bit valid, input bit taken, input bit steady,
+                              input bit issued);
+    int slot = cycle % HISTORY;
+    ready_history[slot] = ready;
+    valid_history[slot] = valid;
+    taken_history[slot] = taken;
+    steady_history[slot] = steady;
+    if (sum_pause && !pause_pin) begin
+      window_rise = cycle;
+      pause_rises++;
+      if (taken)
+        rises_with_transfer++;
+      if (issued)
+        rises_with_issue++;
+    end
+    if (!sum_pause && pause_pin) begin
+      window_first.push_back(window_rise);
+      window_last.push_back(cycle - 1);
+    end
+    if (window_last.size() > 0 && cycle == window_last[0] + 3)
+      check_pause_window(window_first.pop_front(), window_last.pop_front());
+    pause_pin = sum_pause;
+  endtask
+
+  // Bank holds of a strip, learned without pauses: hold i starts in the cycle
+  // after the strip's bank_start[i]-th advance and lasts bank_length[i] cycles.
+  task automatic learn_bank_hold(input bit hold);
+    if (hold && !bank_previous) begin
+      if (!advance_previous)
+        fail("bank hold after a cycle without an advance");
+      if (bank_count == MAX_BANK_HOLDS) begin
+        fail("too many bank holds in the learned strip");
+        return;
+      end
+      bank_start[bank_count] = strip_advances;
+      bank_length[bank_count] = 0;
+      bank_count++;
+    end
+    if (hold)
+      bank_length[bank_count - 1]++;
+    bank_previous = hold;
+  endtask
+
+  function automatic void plan_bank_pauses();
+    for (int i = 0; i < bank_count; i++) begin
+      bank_mode[i] = random_below(3);
+      bank_offset[i] = bank_mode[i] == 1 ? 1 + random_below(bank_length[i]) : random_below(3);
+      bank_pause[i] = 1 + random_below(bank_length[i] + 3);
+      if (bank_mode[i] == 0)
+        bank_outcomes[0]++;
+      else if (bank_mode[i] == 1 && bank_offset[i] + bank_pause[i] <= bank_length[i])
+        bank_outcomes[1]++;
+      else if (bank_mode[i] == 1)
+        bank_outcomes[2]++;
+      else
+        bank_outcomes[3]++;
+    end
+  endfunction
+
+  task automatic report_eco();
+    $display("credit returns (value: no beat issued / beat issued): 0: %0d/%0d, 1: %0d/%0d, 2: %0d/%0d, 3: %0d/%0d",
+             returns_seen[0][0], returns_seen[0][1], returns_seen[1][0], returns_seen[1][1],
+             returns_seen[2][0], returns_seen[2][1], returns_seen[3][0], returns_seen[3][1]);
+    $display("returns beyond 16: %0d with no beat issued, %0d with a beat issued, %0d credits dropped",
+             cap_events[0], cap_events[1], credits_dropped);
+    $display("pauses: %0d rises, %0d with a cost beat taken, %0d with a sum beat issued; held cycles with beats inside %0d",
+             pause_rises, rises_with_transfer, rises_with_issue, holds_pause);
+    $display("pause windows checked by length 1 to 8 and more: %0d %0d %0d %0d %0d %0d %0d %0d; %0d not steady",
+             windows_by_length[1], windows_by_length[2], windows_by_length[3], windows_by_length[4],
+             windows_by_length[5], windows_by_length[6], windows_by_length[7], windows_by_length[8],
+             windows_skipped);
+  endtask
+
   // In-reset checks start at the first rising clock edge with the reset low. A
   // reset already low at time 0 has no falling edge, so until that edge the
   // netlist's flops keep their start values.
@@ -461,8 +784,14 @@ module sgm_engine_tb;
     bit advance;
     bit transfer;
     bit occupied;
-    bit returned;
+    int returned;
     int take;
+    bit held;
+    bit bank_due;
+    bit steady;
+    int taken_beat;
+    int bank_cycle;
+    int bank_trigger;
 
     cycle++;
     if (cycle > watchdog_cycles && watchdog_cycles > 0) begin
@@ -484,9 +813,23 @@ module sgm_engine_tb;
       cost_data = random_cost();
       sum_credit = 2'(random_below(4));
       sum_pause = 1'(random_below(2));
+      if (reset_pins_high) begin
+        sum_credit = 2'd3;
+        sum_pause = 1'b1;
+      end
+      pause_sampled = 1'b0;
+      pause_pin = 1'b0;
+      credited_ahead = 0;
+      ramp_held = 0;
+      bank_left = 0;
+      window_first.delete();
+      window_last.delete();
     end else begin
       in_reset_cycles = 0;
       source_cycle++;
+      held = eco_revision && pause_sampled;
+      bank_due = bank_apply && bank_left > 0;
+      bank_cycle = bank_due ? bank_length[bank_current] - bank_left + 1 : 0;
 
       // Sum port against the predicted beat
       if (sum_valid !== expected_valid)
@@ -527,16 +870,30 @@ module sgm_engine_tb;
       // Ready against the credit count
       if (ramp) begin
         ramp_cycles++;
-        if (cost_ready === 1'b1)
+        if (held)
+          ramp_held++;
+        if (cost_ready === 1'b1) begin
           ramp = 1'b0;
-        else if (ramp_cycles >= READY_AFTER_RESET)
+          ramp_rise = ramp_cycles;
+          if (eco_revision && ramp_cycles != READY_RISE + ramp_held)
+            fail($sformatf("cost_ready rose %0d cycles after rst_n rose, %0d of them held, expected %0d",
+                           ramp_cycles, ramp_held, READY_RISE + ramp_held));
+        end
+        else if (ramp_cycles >= READY_AFTER_RESET + ramp_held)
           fail($sformatf("cost_ready still low %0d cycles after rst_n rose", ramp_cycles));
       end
+      if (held && cost_ready === 1'b1)
+        fail("cost_ready high in a cycle held by the pause");
       if (!ramp) begin
         if (cost_ready === 1'b1 && credit < 1)
           fail("cost_ready high with no credit");
-        if (cost_ready !== 1'b1 && credit >= 1 && odd_timer == 0)
+        if (cost_ready !== 1'b1 && credit >= 1 && odd_timer == 0 && !held)
           fail($sformatf("cost_ready low with %0d credits and no bank hold possible", credit));
+        if (bank_apply && (cost_ready === 1'b1) != (credit >= 1 && !held && !bank_due))
+          fail($sformatf("cost_ready %b with %0d credits, pause %b, bank hold %b expected (cycle %0d of hold %0d)",
+                         cost_ready, credit, held, bank_due, bank_cycle, bank_current));
+        if (bank_learn)
+          learn_bank_hold(cost_ready !== 1'b1 && credit >= 1);
         if (cost_ready === 1'b1 && credit >= 1 && stage[1] < 0)
           empty_with_credit++;
       end
@@ -592,6 +949,9 @@ module sgm_engine_tb;
           if (near_wrap())
             wrap_credit_holds++;
         end
+        else if (cost_ready !== 1'b1 && held) begin
+          holds_pause++;
+        end
         else if (cost_ready !== 1'b1) begin
           holds_bank++;
           if (odd_timer == 0 && full_width_inside()) begin
@@ -607,6 +967,37 @@ module sgm_engine_tb;
       end else begin
         stall_prev = stall_total;
       end
+
+      // Steady input and bank hold positions, before the stages move
+      steady = !ramp && odd_timer == 0 && credit >= 1 && holding;
+      for (int i = 1; i <= STAGES; i++)
+        if (stage[i] < 0)
+          steady = 1'b0;
+      taken_beat = transfer ? next_beat : -1;
+      bank_trigger = 0;
+      if (bank_left > 0)
+        bank_left--;
+      if (bank_due && bank_mode[bank_current] == 1 && bank_cycle == bank_offset[bank_current])
+        bank_trigger = bank_pause[bank_current];
+      if (advance) begin
+        strip_advances++;
+        if (bank_apply && bank_index < bank_count) begin
+          if (bank_mode[bank_index] == 0 && strip_advances == bank_start[bank_index] - bank_offset[bank_index])
+            bank_trigger = bank_pause[bank_index];
+          if (strip_advances == bank_start[bank_index]) begin
+            bank_left = bank_length[bank_index];
+            bank_current = bank_index;
+            bank_index++;
+          end
+        end
+      end
+      if (transfer && next_beat == strip_first[beat_strip[next_beat]]) begin
+        strip_advances = 0;
+        bank_index = 0;
+        if (bank_apply)
+          plan_bank_pauses();
+      end
+      advance_previous = advance;
 
       expected_valid = advance && stage[STAGES] >= 0;
       expected_beat = expected_valid ? stage[STAGES] : -1;
@@ -637,28 +1028,52 @@ module sgm_engine_tb;
 
       // Selector and the credit count that the engine must keep
       take = expected_valid ? 1 : 0;
-      returned = selector_returns();
-      if (returned) begin
-        buffer--;
-      end else if (spurious_returns && credit == CREDITS && take == 0 && buffer == 0
-                   && sum_valid !== 1'b1 && random_below(3) == 0) begin
-        returned = 1'b1;
-        spurious_count++;
+      if (eco_revision && two_bit_credits) begin
+        selector_returns_two_bit(take, sum_valid === 1'b1, returned);
+      end else begin
+        returned = int'(selector_returns());
+        if (returned != 0) begin
+          buffer--;
+        end else if (spurious_returns && credit == CREDITS && take == 0 && buffer == 0
+                     && sum_valid !== 1'b1 && random_below(3) == 0) begin
+          returned = 1;
+          spurious_count++;
+        end
       end
-      sum_credit = {1'(random_below(2)), returned};
-      sum_pause = 1'(random_below(2));
+
+      // Both pins are live in the ECO revision, so base runs drive them as a
+      // count and keep the pause low. The base revision does not read them.
+      if (eco_revision) begin
+        if (bank_trigger > pause_left)
+          pause_left = bank_trigger;
+        sum_credit = 2'(returned);
+        sum_pause = pause_level(taken_beat, expected_valid ? expected_beat : -1);
+        if (ramp && ramp_cycles < 8 && ramp_pause[ramp_cycles])
+          sum_pause = 1'b1;
+      end else begin
+        sum_credit = {1'(random_below(2)), 1'(returned)};
+        sum_pause = 1'(random_below(2));
+      end
       if (cycle >= trace_from && cycle <= trace_to)
-        $display("trace %0d: valid %b ready %b credit %0d flushing %b advance %b sum_valid %b return %b, then stages %0d %0d %0d %0d %0d %0d",
+        $display("trace %0d: valid %b ready %b credit %0d flushing %b advance %b sum_valid %b return %0d, then stages %0d %0d %0d %0d %0d %0d",
                  cycle, cost_valid, cost_ready, credit, flushing, advance, sum_valid, returned,
                  stage[1], stage[2], stage[3], stage[4], stage[5], stage[6]);
       takes += take;
-      credit = credit - take + (returned ? 1 : 0);
+      credit = credit - take + returned;
       if (credit > CREDITS)
         credit = CREDITS;
       if (credit < 0)
         fail("credit count below zero");
-      if (sum_valid === 1'b1)
-        buffer++;
+      if (sum_valid === 1'b1) begin
+        if (credited_ahead > 0)
+          credited_ahead--;
+        else
+          buffer++;
+      end
+      if (eco_revision) begin
+        record_pause(cost_ready === 1'b1, sum_valid === 1'b1, transfer, steady, expected_valid);
+        pause_sampled = sum_pause && !(ramp && ramp_cycles == 1);
+      end
       if (buffer > max_buffer)
         max_buffer = buffer;
       if (buffer > CREDITS)
@@ -1430,11 +1845,312 @@ module sgm_engine_tb;
     finish_run();
   endtask
 
+  // ECO RUNS
+
+  task automatic start_eco_run();
+    if (!eco_revision) begin
+      fail({test_name, " needs +revision=eco"});
+      $display("BENCH FAIL");
+      $finish;
+    end
+    two_bit_credits = 1'b1;
+  endtask
+
+  task automatic wait_ramp();
+    do
+      @(negedge clk);
+    while (ramp || !rst_n);
+  endtask
+
+  task automatic run_eco_credits();
+    int missing;
+    watchdog_cycles = 30000;
+    start_eco_run();
+    credit_policy = CREDIT_RANDOM;
+    spurious_returns = 1'b1;
+    gap_policy = GAP_RANDOM;
+    gap_percent = 5;
+    load_case("credit_stress");
+    start_up();
+    play_strips(0, 0);
+
+    // Long withholds, then three credits a cycle until the selector is empty
+    wait_transferred(strip_first[0] + 500);
+    credit_policy = CREDIT_BURSTS;
+    play_strips(1, 1);
+
+    // Prompt returns keep the count near 16, where the cap acts
+    wait_transferred(strip_first[1] + 100);
+    credit_policy = CREDIT_PROMPT;
+    drain(40);
+
+    missing = 0;
+    foreach (returns_seen[i, j])
+      if (returns_seen[i][j] == 0)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("%0d pairs of credit value and issue never met", missing));
+    foreach (count_seen[i])
+      if (count_seen[i] == 0)
+        fail($sformatf("the credit count never stood at %0d", i));
+    if (cap_events[0] == 0 || cap_events[1] == 0)
+      fail("no return beyond 16 with and without a beat issued");
+    if (holds_credit == 0 || max_buffer != CREDITS)
+      fail($sformatf("credits never ran out (%0d credit holds, largest buffer %0d)", holds_credit, max_buffer));
+    report_eco();
+    finish_run();
+  endtask
+
+  // Count 0 with the input offered: the pin rises in cycle n for length cycles
+  // and amount credits return in cycle n + delay.
+  task automatic pause_at_empty_count(input int length, input int delay, input int amount);
+    int rise;
+    int expected;
+    int seen;
+    credit_policy = CREDIT_HELD;
+    while (!(credit == 0 && cost_ready !== 1'b1 && holding && pause_left == 0))
+      @(negedge clk);
+    wait_clk(3);
+    @(negedge clk);
+    #1;
+    pause_left = length;
+    rise = cycle + 1;
+    if (delay == 0)
+      directed_return = amount;
+    expected = rise + (length > delay ? length : delay) + 1;
+    seen = -1;
+    while (cycle < expected + 2) begin
+      @(negedge clk);
+      #1;
+      if (cycle == rise + delay - 1 && delay > 0)
+        directed_return = amount;
+      if (seen < 0 && cost_ready === 1'b1)
+        seen = cycle;
+    end
+    $display("count 0, pause of %0d from cycle %0d, %0d credits returned in cycle %0d: cost_ready rose in cycle %0d, expected %0d",
+             length, rise, amount, rise + delay, seen, expected);
+    if (seen != expected)
+      fail($sformatf("cost_ready rose in cycle %0d, expected %0d", seen, expected));
+  endtask
+
+  task automatic run_eco_pause_steady();
+    int first;
+    watchdog_cycles = 20000;
+    start_eco_run();
+    credit_policy = CREDIT_PROMPT;
+    window_checks = 1'b1;
+    load_case("credit_stress");
+    first = strip_first[0];
+
+    // Rise, held cycles and fall, one length at a time
+    for (int length = 1; length <= 8; length++)
+      add_plan(ON_TRANSFER, first + 40 + 60 * length, 0, length);
+
+    // Pulses two cycles apart, a pause rising as a sum beat is issued, and a gap of one cycle
+    add_plan(ON_TRANSFER, first + 560, 0, 1);
+    add_plan(ON_TRANSFER, first + 560, 2, 1);
+    add_plan(ON_TRANSFER, first + 600, 0, 1);
+    add_plan(ON_TRANSFER, first + 600, 2, 1);
+    add_plan(ON_TRANSFER, first + 600, 4, 1);
+    add_plan(ON_ISSUE, first + 640, 0, 3);
+    add_plan(ON_TRANSFER, first + 680, 0, 2);
+    add_plan(ON_TRANSFER, first + 680, 3, 2);
+    start_up();
+    play_strips(0, 0);
+
+    // Pause and credits at an empty count
+    wait_transferred(first + 720);
+    pause_at_empty_count(1, 0, 1);
+    pause_at_empty_count(3, 0, 1);
+    pause_at_empty_count(2, 0, 3);
+    pause_at_empty_count(0, 0, 2);
+    pause_at_empty_count(4, 2, 1);
+    pause_at_empty_count(2, 5, 1);
+    pause_at_empty_count(1, 1, 3);
+    credit_policy = CREDIT_PROMPT;
+    play_strips(1, 1);
+    drain(20);
+
+    for (int length = 1; length <= 8; length++)
+      if (windows_by_length[length] == 0)
+        fail($sformatf("no pause of %0d cycles checked", length));
+    stall_read_check();
+    report_eco();
+    finish_run();
+  endtask
+
+  task automatic run_eco_pause_boundary();
+    int last [MAX_STRIPS];
+    watchdog_cycles = 8000;
+    start_eco_run();
+    credit_policy = CREDIT_PROMPT;
+    load_case("pause_boundary");
+    for (int s = 0; s < strip_count; s++)
+      last[s] = strip_first[s] + strip_stored[s] - 1;
+
+    // Strips 0 and 1 flush alone: a pause inside the flush, and one rising as the last beat is taken
+    add_plan(ON_TRANSFER, last[0], 2, 3);
+    add_plan(ON_TRANSFER, last[0], 7, 1);
+    add_plan(ON_TRANSFER, last[1], 0, 3);
+
+    // Back to back from strip 2 on
+    add_plan(ON_TRANSFER, last[2], 0, 1);
+    add_plan(ON_TRANSFER, strip_first[3], 0, 2);
+    add_plan(ON_TRANSFER, last[3], 2, 2);
+    add_plan(ON_TRANSFER, last[4], 0, 1);
+    add_plan(ON_TRANSFER, last[4], 2, 1);
+    add_plan(ON_ISSUE, last[5], 0, 2);
+    add_plan(ON_TRANSFER, strip_first[6], 1, 1);
+    add_plan(ON_TRANSFER, last[6] - 2, 0, 8);
+    add_plan(ON_TRANSFER, last[7], 5, 2);
+
+    start_up();
+    play_strips(0, 0);
+    drain(10);
+    play_strips(1, 1);
+    drain(10);
+
+    // The first beat of strip 4 comes four cycles late, so strip 3 flushes under a pause
+    forced_gap_beat = strip_first[4];
+    forced_gap_cycles = 4;
+    play_strips(2, strip_count - 1);
+    drain(10);
+
+    // A pause with the pipeline empty is no stall
+    @(negedge clk);
+    #1;
+    pause_left = 3;
+    wait_clk(8);
+
+    for (int s = 0; s < strip_count; s++)
+      check_strip_beats(s);
+    if (flush_bubbles == 0 || holds_pause == 0)
+      fail($sformatf("%0d flush bubbles, %0d held cycles", flush_bubbles, holds_pause));
+    for (int i = 0; i < plan_count; i++)
+      if (plan_start[i] < 0)
+        fail($sformatf("pause plan %0d on beat %0d never started", i, plan_beat[i]));
+    stall_read_check();
+    report_eco();
+    finish_run();
+  endtask
+
+  task automatic run_eco_pause_bank_hold();
+    watchdog_cycles = 20000;
+    start_eco_run();
+    credit_policy = CREDIT_PROMPT;
+    load_case("pause_bank_hold");
+    start_up();
+    play_strips(0, 0);
+    drain(10);
+
+    // The strips are alike and each starts on an empty pipeline, so they hold
+    // on banks after the same advances
+    bank_count = 0;
+    bank_learn = 1'b1;
+    play_strips(1, 1);
+    drain(10);
+    bank_learn = 1'b0;
+    $display("strip 1 holds on banks %0d times:", bank_count);
+    for (int i = 0; i < bank_count; i++)
+      $display("  after advance %0d for %0d cycles", bank_start[i], bank_length[i]);
+    if (bank_count < 4)
+      fail($sformatf("%0d bank holds learned", bank_count));
+
+    bank_apply = 1'b1;
+    for (int s = 2; s < strip_count; s++) begin
+      play_strips(s, s);
+      drain(10);
+    end
+    bank_apply = 1'b0;
+
+    $display("bank holds with a pause before them %0d, ending inside them %0d, outlasting them %0d, without a pause %0d",
+             bank_outcomes[0], bank_outcomes[1], bank_outcomes[2], bank_outcomes[3]);
+    foreach (bank_outcomes[i])
+      if (bank_outcomes[i] == 0)
+        fail("a kind of pause against a bank hold was never drawn");
+    for (int s = 0; s < strip_count; s++)
+      check_strip_beats(s);
+    stall_read_check();
+    report_eco();
+    finish_run();
+  endtask
+
+  task automatic run_eco_pause_random();
+    watchdog_cycles = 40000;
+    start_eco_run();
+    credit_policy = CREDIT_PROMPT;
+    pause_policy = PAUSE_PULSES;
+    pause_percent = 10;
+    window_checks = 1'b1;
+    load_case("input_gaps");
+    start_up();
+    play_strips(0, 0);
+
+    // Bursts of pause with two-bit credits, input gaps and returns beyond 16
+    wait_transferred(strip_first[0] + strip_stored[0] - 1);
+    if (windows_by_length[1] < 100)
+      fail($sformatf("only %0d one-cycle pauses checked with steady input", windows_by_length[1]));
+    window_checks = 1'b0;
+    pause_policy = PAUSE_BURSTS;
+    pause_percent = 8;
+    credit_policy = CREDIT_RANDOM;
+    spurious_returns = 1'b1;
+    gap_policy = GAP_RANDOM;
+    gap_percent = 10;
+    play_strips(1, 1);
+
+    // Core reset in mid-traffic with both pins high in reset and in the first cycle after it
+    wait_transferred(strip_first[1] + 900);
+    check_mid_traffic();
+    pause_policy = PAUSE_LOW;
+    reset_pins_high = 1'b1;
+    ramp_pause = 8'b0000_0010;
+    assert_core_reset();
+    wait_clk(5);
+    next_beat = strip_first[2];
+    offer_limit = strip_first[2];
+    release_core_reset();
+    wait_ramp();
+    $display("pins high up to the second edge after the reset: cost_ready rose %0d cycles after rst_n", ramp_rise);
+    reset_pins_high = 1'b0;
+
+    // A pause at the first edge after the core leaves reset delays it by one cycle
+    assert_core_reset();
+    wait_clk(3);
+    ramp_pause = 8'b0000_0100;
+    release_core_reset();
+    wait_ramp();
+    $display("pause at the third edge after the reset: cost_ready rose %0d cycles after rst_n", ramp_rise);
+    if (ramp_rise != READY_RISE + 1)
+      fail($sformatf("cost_ready rose %0d cycles after rst_n, expected %0d", ramp_rise, READY_RISE + 1));
+    ramp_pause = '0;
+
+    // The count is 16 again, which the first withheld burst shows
+    pause_policy = PAUSE_BURSTS;
+    credit_policy = CREDIT_BURSTS;
+    write_strip_fields(2);
+    commit_strip(2);
+    release_strip(2);
+    drain(40);
+    stall_read_check();
+    if (cap_events[0] + cap_events[1] == 0 || holds_pause == 0 || holds_credit == 0)
+      fail("the random part met no return beyond 16, pause hold or credit hold");
+    report_eco();
+    finish_run();
+  endtask
+
   initial begin
     watchdog_cycles = 0;
     #0.01;
     $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns from %0.1f ns",
              test_name, seed, period_ns, reg_period_ns, reg_phase_ns);
+    if (revision != "base" && revision != "eco") begin
+      fail({"unknown revision ", revision});
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (eco_revision)
+      $display("ECO revision: sum_credit returns 0 to 3 credits, sum_pause holds the next cycle");
     case (test_name)
       "workload": run_workload();
       "input_gaps": run_input_gaps();
@@ -1448,6 +2164,11 @@ module sgm_engine_tb;
       "register_reset": run_register_reset();
       "stall_clear_reset": run_stall_clear_reset();
       "registers": run_registers();
+      "eco_credits": run_eco_credits();
+      "eco_pause_steady": run_eco_pause_steady();
+      "eco_pause_boundary": run_eco_pause_boundary();
+      "eco_pause_bank_hold": run_eco_pause_bank_hold();
+      "eco_pause_random": run_eco_pause_random();
       default: begin
         fail({"unknown run ", test_name});
         $display("BENCH FAIL");
