@@ -51,10 +51,12 @@ gds:
 	$(call stage,gds,7)
 
 # HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SDC per mode, and Liberty and SPEF per corner,
+# one session a corner, into build/flow/views/base or build/flow/views/eco.
 views: final
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views || exit 1; \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views/$(VARIANT) || exit 1; \
 	done
 
 # REPORTS AND CHECKS
@@ -152,3 +154,60 @@ eco-rtl:
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_BUILD)/rtl
 	patch -p1 -d $(ECO_BUILD) --fuzz=0 --forward --batch --no-backup-if-mismatch < eco/rtl.patch
+
+# ECO LAYOUT
+# The patched RTL is synthesized with the base flow's settings, and the cones
+# that changed are copied into the base's final database (flow/eco_layout.tcl).
+# Both steps are redone when the content of their inputs changes.
+ECO_RESULTS = $(BUILD)/sgm_engine/eco
+ECO_STAMPS = $(BUILD)/stamps/eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(BUILD) FLOW_VARIANT=eco \
+	RESULTS_DIR=$(ECO_RESULTS) \
+	LOG_DIR=$(BUILD)/logs/eco \
+	REPORTS_DIR=$(BUILD)/reports/eco \
+	OBJECTS_DIR=$(BUILD)/objects/eco
+ECO_SYNTH_INPUTS = eco/rtl.patch rtl/*.sv flow/config.mk flow/synth_keep.tcl constraints/sgm_engine_flow.sdc
+ECO_LAYOUT_INPUTS = $(ECO_RESULTS)/1_2_yosys.v flow/eco_layout.tcl flow/eco_cones.tcl flow/fences_lift.tcl \
+	flow/fences_restore.tcl flow/route_fences.tcl flow/fastroute.tcl flow/parasitics.tcl \
+	$(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_1_fill.sdc
+
+.PHONY: eco eco-synth eco-layout views-eco
+
+eco: eco-synth
+	$(MAKE) --no-print-directory eco-layout
+
+eco-synth: eco-rtl
+	mkdir -p $(ECO_STAMPS)
+	digest=$$(cat $(ECO_SYNTH_INPUTS) | sha256sum); \
+	if [ -f $(ECO_RESULTS)/1_2_yosys.v ] && [ "$$digest" = "$$(cat $(ECO_STAMPS)/synth 2>/dev/null)" ]; then \
+		echo "eco-synth: the ECO netlist is up to date"; \
+	else \
+		rm -f $(ECO_STAMPS)/synth $(ECO_STAMPS)/layout $(ECO_RESULTS)/1_*; \
+		$(ECO_ORFS) VERILOG_FILES="$$(ls $(ECO_BUILD)/rtl/*.sv | sort | tr '\n' ' ')" \
+			do-yosys-canonicalize do-yosys && \
+		echo "$$digest" > $(ECO_STAMPS)/synth; \
+	fi
+
+# The final report and the GDS are the ORFS steps on 6_1_fill.odb, which the
+# ECO script writes in place of the fill step.
+eco-layout:
+	@test -f $(RESULTS)/6_final.odb || { echo "eco-layout: $(RESULTS)/6_final.odb is missing (make gds)"; exit 1; }
+	mkdir -p $(ECO_STAMPS)
+	digest=$$(cat $(ECO_LAYOUT_INPUTS) | sha256sum); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$digest" = "$$(cat $(ECO_STAMPS)/layout 2>/dev/null)" ]; then \
+		echo "eco-layout: the ECO layout is up to date"; \
+	else \
+		rm -f $(ECO_STAMPS)/layout $(ECO_RESULTS)/6_*; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_layout.tcl RUN_LOG_NAME_STEM=6_eco ECO_BASE_DIR=$(RESULTS) && \
+		$(ECO_ORFS) do-6_report do-gds && \
+		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+		echo "$$digest" > $(ECO_STAMPS)/layout; \
+	fi
+
+views-eco: eco
+	for corner in slow typ fast; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views/eco || exit 1; \
+	done
