@@ -45,17 +45,105 @@ The selector aligns the sums on ``sum_valid`` and never on a fixed delay.
 Without stalls the latency is 7 cycles, within the 9 that the horizontal
 paths allow.
 
+Pins
+====
+
+Pins on the north and south edges are on Metal4, those on the west edge on
+Metal3. No pin lies over the macro column on the east edge. The logic region
+west of the column is cut into four stripes of about 370 um, lane 0 next to
+the column.
+
+============  ===============================================================
+edge          pins
+============  ===============================================================
+north         ``cost_data`` of each lane above its stripe, most significant
+              bit to the west; ``cost_valid`` and ``cost_ready`` between
+              lanes 2 and 1
+south         ``sum_data`` of each lane below its stripe; ``sum_valid``,
+              ``sum_credit`` and ``sum_pause`` between lanes 2 and 1
+west          ``scan_out``, ``scan_in``, ``test_mode``, ``scan_en``, the
+              register port, ``reg_rst_n``, ``reg_clk``, ``clk`` and
+              ``rst_n`` at a pitch of 2.52 um, centred on the edge
+============  ===============================================================
+
+Modes and scan
+==============
+
+================  ===========  =============  =================================
+mode              ``scan_en``  ``test_mode``  clocks
+================  ===========  =============  =================================
+func              0            0              ``clk`` 7.5 ns, ``reg_clk`` 20 ns
+shift             1            1              both at 40 ns
+================  ===========  =============  =================================
+
+Each mode has its own SDC (``sgm_engine_func.sdc``, ``sgm_engine_shift.sdc``).
+In shift mode both clocks are driven by the tester at 25 MHz and the scan
+ports have most of the period. Every clock gate passes the clock while
+``scan_en`` is high.
+
+=========  ===========  ===========  ============================
+chain      clock        length       ports
+=========  ===========  ===========  ============================
+0 to 6     ``clk``      1,655-1,668  ``scan_in[k]``, ``scan_out[k]``
+7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
+=========  ===========  ===========  ============================
+
+The lengths are those of the placed database, which the flow stitches by
+location, so they can move by a few flops between runs. Each chain ends on a
+flop with a reset, and every scan port has its own buffer beside the pin.
+The flow reports the chains in ``scan_chains.rpt`` of the placement stage.
+
 Power
 =====
 
 The block's supply pins are its TopMetal1 straps, 4 um wide at a pitch of
 100.8 um for each supply. The chip's TopMetal2 straps must cross them at
 least every 200 um, which is the feed spacing that the static IR drop of the
-block was judged with. The block's drop and the chip's drop add, so the
-chip's share of the 3% budget is what the block leaves.
+block was judged with (``signoff/sgm_engine_power.toml``, generated from the
+floorplan). The block's drop and the chip's drop add, so the chip's share of
+the 3% budget is what the block leaves.
 
-Pins that the base revision does not read
-=========================================
+======  ===============================  ===================================
+mode    power                            source
+======  ===============================  ===================================
+func    271.8 mW at typical, of which    sign-off power with the workload
+        130.8 mW in the clock tree       run's activity, run 10
+shift   not measured                     no activity file for shift exists
+======  ===============================  ===================================
 
-``sum_credit[1]`` and ``sum_pause`` exist in the base revision and are not
-read. The selector may drive them low. The ECO revision reads both.
+The static drop was 0.16% on VDD and 0.13% on VSS at 218.7 mW (run 9, same
+grid and feed points). The figures of run 11 come with its whole sign-off
+run.
+
+Hand-off views
+==============
+
+``make views`` writes the base revision's views into
+``build/flow/views/base`` and ``make views-eco`` the ECO revision's into
+``build/flow/views/eco``:
+
+===========================  =============================================
+file                         contents
+===========================  =============================================
+``sgm_engine.gds``           layout, cells and macros merged
+``sgm_engine.lef``           abstract with the pins and routing blockages
+``sgm_engine.v``             final netlist
+``sgm_engine_CORNER.lib``    timing model for slow, typ and fast
+``sgm_engine_CORNER.spef``   extracted wires, capacitance scaled as
+                             sign-off scales it (1.12, 1, 0.88)
+``sgm_engine_func.sdc``      functional mode
+``sgm_engine_shift.sdc``     scan shift mode
+===========================  =============================================
+
+Each corner's Liberty is written in a session that loads only that corner,
+so the fast view carries the fast clock-to-output delays.
+
+Differences between the revisions
+=================================
+
+Both revisions have the same pins, pin places, clocks, budgets and scan
+chains. In the base revision ``sum_credit[1]`` and ``sum_pause`` are not
+read, and the selector may drive them low. In the ECO revision
+``sum_credit`` returns 0 to 3 credits a cycle and ``sum_pause`` holds the
+engine in the cycle after it is high (interface, ECO revision). With both
+pins held low the ECO revision behaves exactly as the base, cycle for cycle.

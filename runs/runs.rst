@@ -23,6 +23,9 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 10     a2e6148   global route    0.000        0.0       +0.100      0           not run    53.60%       08_gate_copies_eco
 10     a2e6148   detailed route  -0.221       -1.738    -0.219      0           0 router   53.60%       08_gate_copies_eco
 10     a2e6148   sign-off [#]_   >= 0         0.0       -0.023      0           not run    53.71%       08_gate_copies_eco
+11     e158c31   global route    -0.050       -0.282    +0.013      0           not run    n/a          09_base_closure
+11     e158c31   detailed route  -0.455       -8.800    -0.028      0           0 router   n/a          09_base_closure
+11     e158c31   sign-off [#]_   -0.515       -8.472    >= 0        0           running    53.79%       09_base_closure
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -58,3 +61,16 @@ sign-off extracts them (slow corner, hold at slow; -0.180 ns at fast).
 .. [#] ``signoff run --only`` without drc, lvs, ir, gatesim, mutants, rtl,
    coverage, macros, grid, parasitics and corners, on the final database
    after the timing ECO. Setup passed at every corner; hold is at fast.
+
+Run 11 is ``make signoff`` with ``--record`` from an empty build folder. It
+began on commit 396de15, stopped in the clock tree step (EST-0104), and went
+on from that step on commit 214bbd1; stages 1 to 3 had the same inputs in
+both commits. Its RTL is that of e158c31. Its global-route row is the flow's
+own figure after repair under the flow SDC, and its detailed-route row the
+timing ECO's figure before repair on wires extracted as sign-off extracts
+them (setup at slow on the flow SDC, whose worst endpoints are ``scan_en``
+pins that sign-off holds by case analysis; hold at fast).
+
+.. [#] The whole ``signoff run`` of run 11, read while its DRC was still
+   running: setup at slow under the sign-off SDC, hold passing at every
+   corner, and the floorplan check's utilization.

@@ -6,111 +6,115 @@ top-down vertical path and the two downward diagonals of 256-column image
 strips, for 32 disparities, and emits each pixel's three-path sum. Four lanes
 work four rows as a diagonal wavefront at one pixel per cycle. The block is
 built flat in IHP SG13G2 with twelve 256 x 64 path memories and one 256 x 32
-minima memory, at a 7.5 ns core clock and a 20 ns register-port clock.
+minima memory, at a 7.5 ns core clock and a 20 ns register-port clock. Two
+revisions ship: the base, and an ECO revision that reads a two-bit credit
+return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed layout of run 10 (RTL a2e6148, flow e299da1 with the ECO stage of
-6c897ae): the macro column on the east edge with its six pair channels and
-the minima channel, the four lane stripes west of it, and the Metal5 routes
-that enter the channels.
+Routed block of run 11 (commit 214bbd1), drawn by `flow/picture.py`: the
+macro column on the east edge with its pair channels (cells in the colour of
+their memory unit) and the minima channel, the lanes in blue, green, orange
+and purple, the scheduler in red, the register port in black on the west
+edge and the clock tree in pale yellow. Combinational cells that synthesis
+left with serial names take the colour of most of their neighbours. The
+placer forms a block for each lane rather than the plan's north-to-south
+stripes, since the lanes are not fenced; the pins follow the stripes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Run 9 is `make
-signoff` on commit 311939d from an empty build folder (RTL a2e6148, the flow
-of run 8), with a whole `signoff run` that ended. Run 10 is the flow of
-commit e299da1 (chain ends, clock gate copies) with the timing ECO stage of
-commit 6c897ae, from an empty build folder, judged by `signoff run --only`
-without drc, lvs, ir, gatesim, mutants, rtl, coverage, macros, grid,
-parasitics and corners.
+Figures come from run 11 unless a row names another run. Run 11 is `make
+signoff SIGNOFF_ARGS=--record` from an empty build folder (RTL of e158c31,
+flow of 214bbd1; it began on 396de15 and went on from the clock tree step
+after a fix, run record "Closure of the base revision by class"). Its whole
+`signoff run` was still running its DRC, LVS and the remaining checks when
+this README was written, so the rows below give the checks that had ended.
+The project's own checks ran on the same final database beside it.
 
 | target | required | measured | state | run |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.0007 ns, setup passes at every corner (run 10); run 9 had -0.804 ns | met (run 10, partial run) | signoff slack |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | -0.023 ns at fast on 2 of 25,832 endpoints, macro data inputs (run 10); run 9 had -0.312 ns | open | signoff slack |
-| placed timing within 5% of the period | WNS >= -0.375 ns | no setup violation at placement, sign-off functional SDC, ideal clocks (run 8) | met | run record "Pair staging and a clean run to global route" |
-| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass; port skew passes (run 10; run 9 had 0.88 ns against 0.5 ns) | met | signoff clocks |
-| clock pins | slew at most 150 ps at typical | 152.05 ps on one flop (run 10) | open | signoff clocks |
-| electrical limits | Liberty's and the SDC's | 3 pins at up to 314.3 fF against 300 fF; scan ports without a buffer (run 10) | open | signoff electrical |
-| clock insertion delay | at most 3.0 ns over every sink | 2.615 ns (run 10, flow's SPEF) | met | scripts/clock_latency.tcl |
-| starting utilization | 53% plus or minus 1 | 53.71% final (run 10), cells with scan flops and macros over the core | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | 0.16% on VDD, 0.13% on VSS at 218.7 mW, fed at the TopMetal1 and TopMetal2 crossings every 200 um (run 9); not run on run 10, whose power is 271.8 mW | met (run 9) | signoff ir, power |
-| channel mouths | at most 60% of the tracks | 60 to 67% (run 10); 59 to 61% (run 9) | open | scripts/check_floorplan.py |
-| global route | no overflow | 0 overflow (runs 9 and 10) | met | runs table |
-| detailed route and antennas | no violation | 0 router and 0 antenna violations, sign-off routing and antenna pass (runs 9 and 10) | met | runs table |
-| DRC | clean | 6 NW.b1 markers where filler cells abut the macro column (run 9; not run on run 10) | open | signoff drc |
-| LVS | clean | pass (run 9; not run on run 10) | met (run 9) | signoff lvs |
-| sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload) | met | signoff bench |
-| latency without stalls | at most 9 cycles | 7 (bench run workload) | met | signoff bench |
-| port trace of the restructured RTL | matches the frozen revision | 20,000 cycles match; RTL frozen at a2e6148 (tag rtl-freeze-base) | met | scripts/port_trace.sh |
-| hold-decision slack for the ECO | at least 0.3 ns | +0.061 ns (run 9, flow's SPEF); not read out on run 10 | open | make timing-final |
-| planned size | about 31,000 cells | 43,332 cells at four lanes (trial synthesis) | over the estimate | run record "Trial synthesis: lane count" |
-| ECO revision | signed off | not started | open | |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | -0.515 ns on 26 gate enables of the upper-right queue (run 11); +0.0007 ns in run 10 | open | signoff slack |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | passes at every corner, worst +0.074 ns at fast (run 11) | met | signoff slack |
+| placed timing within 5% of the period | WNS >= -0.375 ns | no setup violation at placement (run 8) | met | run record "Pair staging and a clean run to global route" |
+| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions and port skew pass (run 11) | met | signoff clocks |
+| clock pins | slew at most 150 ps at typical | passes with the 22 trunk sinks on leaf buffers (run 11); 152.05 ps in run 10 | met | signoff clocks |
+| electrical limits | Liberty's and the SDC's | every limit met, every port buffered (run 11) | met | signoff electrical |
+| clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (run 11, flow's SPEF) | met | scripts/clock_latency.tcl |
+| starting utilization | 53% plus or minus 1 | 53.79% final (run 11) | met | scripts/check_floorplan.py |
+| static IR drop per rail | 3% | 0.16% on VDD, 0.13% on VSS at 218.7 mW (run 9); run 11's ir check had not ended | met (run 9) | signoff ir, power |
+| channel mouths | at most 60% of the tracks | 60 to 67% on five mouths (run 11) | open | scripts/check_floorplan.py |
+| global route | no overflow | 0 overflow (runs 9, 10 and 11) | met | runs table |
+| detailed route and antennas | no violation | 0 router violations, sign-off antenna passes (run 11) | met | runs table |
+| DRC | clean | 6 NW.b1 markers in run 9; run 11 has the well halo and its DRC had not ended | open | signoff drc |
+| LVS | clean | pass (run 9); run 11's had not ended | met (run 9) | signoff lvs |
+| four-state check of the final netlist | no control output unknown after reset | pass (run 11) | met | scripts/xcheck.sh |
+| scan shift | every chain shifts | 8 chains pass (run 11) | met | scripts/scan_shift.sh |
+| sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload, both revisions) | met | signoff bench |
+| latency without stalls | at most 9 cycles | 7 (bench run workload, both revisions) | met | signoff bench |
+| port trace against the frozen revision | matches | 20,000 cycles match for the RTL of e158c31, and for the ECO revision with both new pins low | met | scripts/port_trace.sh, eco/port_trace_pins_low.sh |
+| hold-decision slack for the ECO | at least 0.3 ns | +0.3147 ns on run 10 (sign-off extraction); not read on run 11 | met (run 10) | run record "Closure of the base revision by class" |
+| outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | met | signoff goals |
+| planned size | 43,332 cells at four lanes (specification, Size) | 51,170 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | met | signoff size |
+| ECO revision | signed off, at most 250 cells added or moved | tried on a copy of run 10 only: 39 added, 0 moved, frozen and equiv pass (partial run) | open | run record "Closure of the base revision by class" |
 
 ## Status
 
-The block is not signed off. The whole `signoff run` of run 9 ended with
-SIGNOFF FAIL: 24 checks pass, drc and record fail, and slack, clocks and
-electrical are open on the pending list. Run 10 closes setup and port skew
-and leaves hold at -0.023 ns, three capacitance misses, unbuffered scan
-ports and one clock-pin slew, but no whole run has been made on it.
-runs/signoff.csv holds the figures of the `--only` run on run 10 (setup
-+0.0007 ns, hold -0.023 ns, 271.8 mW against run 9's 218.7 mW, the rise
-coming with the clock gate copies and the ECO's buffers). Every miss
+The base revision is not signed off. Run 11 closed hold, the electrical
+limits, the scan port buffers, the clock-pin slew and the four-state check of
+the final netlist,
+and lost setup on 26 gate enables in the second round of its timing ECO. Its
+whole sign-off run was still running at the time of writing. Every miss
 stands in signoff/pending with its figure.
 
 Closed:
 
-- Specification, interface, review table (R1 to R16), hold-loop record and
-  integration notes (doc/).
+- Specification, interface, review table (R1 to R18), hold-loop record with
+  the ECO revision's change, and integration notes (doc/).
 - RTL of every unit at full size with four lanes, the reference model and the
   testbench: `signoff run --only lock,design,bench,coverage,mutants` passes
-  (coverage 100% of lines and 98.9% of branches, mutants 30 of 30 and 17 of
-  20 in control logic; run record "Mutants: three survivors").
-- The second review's four cases (review rows R13 to R16), each with a
-  directed test or check.
-- RTL frozen at a2e6148 with the port trace replay in CI.
-- Placement within 5% of the period (run 8), global and detailed route with
-  no overflow and no violation (runs 9 and 10), setup at every corner and
-  port skew (run 10).
-- `make signoff` rebuilds every stage from a clean checkout, runs the whole
-  sign-off and the project's own checks (run 9, about 3 hours on 8 threads).
-- Own checks, each seen to fail on a bad input: four-state reset check
-  (Icarus), port trace replay, scan shift simulation, clock latency, floorplan
-  check, crossing-register check.
-- A stage of the flow is redone when the content of its inputs changes
-  (`scripts/stage_stamps.sh`), with the timing ECO as a stage of its own.
-- CI (`make ci`) passed on commit 6c897ae in a fresh clone with an empty
-  HOME in about 16 minutes.
+  in CI with 12 bench runs.
+- One RTL change after freeze (commit e158c31): the stall-count clear flag is
+  held without a reset, and both resets must be asserted at power-up (review
+  rows R17 and R18). Bench run `stall_clear_reset`, `scripts/held_data.sh`
+  and the crossing-register check cover it; the latter two fail on the
+  previous register port.
+- The ECO revision's function: rules in the specification and interface, a
+  cycle model (`model/scheduler.py`), `eco/rtl.patch` with `make eco-rtl`,
+  five ECO bench runs (12 of 12 pass on the patched RTL with
+  design_eco.json; the ECO runs fail on the base RTL).
+- The ECO layout script (`make eco`) and `signoff/sgm_engine_eco.toml`,
+  tried on a copy of run 10.
+- `make views` and `make views-eco` write GDS, abstract LEF, netlist, SDC per
+  mode, and Liberty and SPEF for the slow, typical and fast corners. The
+  view script was tried at the slow corner on run 10's database; the make
+  targets have not been run.
+- Own checks, each seen to fail on a bad input: four-state reset check,
+  held-data check, port trace replay, scan shift simulation, clock latency,
+  floorplan check, crossing-register check.
+- CI (`make ci`) passed on commit 1696f86 in a fresh clone with an empty
+  HOME in 14 minutes 38 seconds.
 
 Open:
 
-- Hold at fast: -0.023 ns on two macro data inputs after the ECO stage
-  (run 10). The ECO saw no hold miss once it had repaired, and its own
-  extraction after the reroute reads the same two endpoints at -0.023 ns,
-  so the rerouted wires took the margin away. The committed ECO script
-  (9003aa7) repeats the repair after the reroute; on a copy of run 9 it
-  cleared every hold miss, but it has not been run on run 10 or judged by
-  sign-off.
-- Electrical (run 10): three pins at up to 314.3 fF against 300 fF, and the
-  scan ports, which the chain ends now drive with no buffer between.
-- Clock-pin slew of 152.05 ps against 150 ps at typical on one flop.
-- The four-state check of the final netlist (run 10): the core chains end on
-  bits of the stall counter, which turn unknown at a register-port reset in
-  the netlist simulation, so `scan_out[6:0]` is unknown in 69 samples.
-- DRC: six NW.b1 markers at the macro column's west edge (run 9). A halo of
-  one site west of the column is the planned fix; it changes the floorplan
-  and has not been run.
-- Channel mouths: 60 to 67% in run 10, since the gate copies bring their
-  clock and enable into the channels.
-- The hold-decision endpoints kept +0.061 ns in run 9, short of the 0.3 ns
-  that the plan keeps for the ECO revision. The flow now closes them at
-  7.2 ns; their slack in run 10 has not been read out.
-- Run 10 has had no drc, lvs, ir or gatesim run.
-- The locked planned size of 62,000 cells is twice the specification's
-  estimate of about 31,000; signoff/pending lists it.
-- The ECO revision has not been started.
+- Setup at slow: -0.515 ns on 26 enables of the upper-right queue gate
+  copies (run 11). The timing ECO's second round rerouted 16 nets after its
+  repair and did not repair setup again. The fix is to repeat setup repair
+  after each reroute.
+- Run 11's whole sign-off run (DRC, LVS, IR drop, clocks, power, gatesim,
+  mutants) had not ended; the NW.b1 halo and the trunk-sink buffers are
+  judged there.
+- Channel mouths: 60 to 67% on five mouths, since the gate copies bring
+  their clock and enable into the channels.
+- The ECO revision has not been run on the base's final database or signed
+  off, and the hand-off views of both revisions and release 1.0 wait for it.
+- Cell area grew without a cause in two classes (run record "Closure of the
+  base revision by class"): three `sg13g2_buf_16` under each of the 1,381
+  gated clock nets (0.19 mm2, about half the clock power), and one tie cell
+  per tied pin (0.095 mm2). Neither was changed in this milestone.
+- The flow and sign-off read the platform copy of the standard-cell Liberty.
+  The kit's later copy reads the decision margin 0.09 ns lower and setup
+  elsewhere 0.24 ns lower on run 10.
+- The lanes are placed as blocks, not as the plan's stripes.
 
 ## Layout of the repository
 
@@ -141,8 +145,9 @@ The test command, which CI runs:
 
 It runs the reference model's self-test and the bank schedule model, `signoff
 run --only lock,design,bench,coverage,mutants`, the four-state reset check,
-the crossing-register check, the port trace replay, the flow through global
-placement, `signoff run --early` on that database and the floorplan check.
+the crossing-register check, the held-data check, the port trace replay,
+the flow through global placement, `signoff run --early` on that database
+and the floorplan check.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 whole sign-off and then the project's own checks of the final database
@@ -153,4 +158,7 @@ feed points from the floorplan.
 
 The flow's stages are `make synth floorplan place cts detail-route route
 final gds`. `detail-route` ends at the detailed route, and `route` adds the
-timing ECO on the routed database and the filler cells.
+timing ECO on the routed database and the filler cells. `make eco-rtl`
+writes the ECO revision's RTL to build/eco/rtl, `make eco` builds its
+layout from the base's final database, and `make views` and `make
+views-eco` write the hand-off views.
