@@ -323,11 +323,13 @@ source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 # The first round times the nets it changes by their placement estimate, and
 # that overrated the wire delay on long nets, so hold misses of up to 0.14 ns
 # came back once they were extracted. A second round repairs them on the
-# extracted wires.
+# extracted wires. Each round repairs before it reroutes, and in run 11 the
+# reroute of round 2 alone took 0.5 ns from gate enables driven through
+# weak fanout buffers, so a setup miss left by a reroute gets a round too.
 set changed 0
-foreach round {1 2} {
-    if {$round > 1 && ![sta::endpoint_violation_count min] && ![sta::max_slew_violation_count]
-            && ![sta::max_capacitance_violation_count]} {
+foreach round {1 2 3} {
+    if {$round > 1 && ![sta::endpoint_violation_count max] && ![sta::endpoint_violation_count min]
+            && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
         break
     }
     if {![eco_round $round $hold_margin]} {

@@ -241,9 +241,9 @@ The worst setup path, from sign-off's report::
 
 The enable reaches its gate copies through a chain of ``sg13g2_buf_1``
 fanout buffers with slews over 1 ns, so a small change of load or route on
-one of them moves the arrival by tenths of a nanosecond. The fix for the
-next run is in the ECO script: repeat setup repair on the extraction after
-each reroute, and stop only when setup and hold both hold.
+one of them moves the arrival by tenths of a nanosecond. The ECO script now
+takes a third round when a reroute leaves a setup miss as well as a hold,
+slew or capacitance miss. That change has not been run yet.
 
 The project's own checks on run 11's final database, run beside the sign-off
 run with the same scripts that ``make signoff`` calls after it:

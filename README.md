@@ -98,8 +98,8 @@ Open:
 
 - Setup at slow: -0.515 ns on 26 enables of the upper-right queue gate
   copies (run 11). The timing ECO's second round rerouted 16 nets after its
-  repair and did not repair setup again. The fix is to repeat setup repair
-  after each reroute.
+  repair and did not repair setup again. The ECO script now takes a third
+  round when a reroute leaves a setup miss; that change has not been run.
 - Run 11's whole sign-off run (DRC, LVS, IR drop, clocks, power, gatesim,
   mutants) had not ended; the NW.b1 halo and the trunk-sink buffers are
   judged there.
