@@ -41,12 +41,12 @@ The project's own checks ran on the same final database beside it.
 | electrical limits | Liberty's and the SDC's | every limit met, every port buffered (run 11) | met | signoff electrical |
 | clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (run 11, flow's SPEF) | met | scripts/clock_latency.tcl |
 | starting utilization | 53% plus or minus 1 | 53.79% final (run 11) | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | 0.16% on VDD, 0.13% on VSS at 218.7 mW (run 9); run 11's ir check had not ended | met (run 9) | signoff ir, power |
+| static IR drop per rail | 3% | ir passes (run 11, figures in its report); 0.16% on VDD, 0.13% on VSS at 218.7 mW in run 9 | met | signoff ir, power |
 | channel mouths | at most 60% of the tracks | 60 to 67% on five mouths (run 11) | open | scripts/check_floorplan.py |
 | global route | no overflow | 0 overflow (runs 9, 10 and 11) | met | runs table |
 | detailed route and antennas | no violation | 0 router violations, sign-off antenna passes (run 11) | met | runs table |
 | DRC | clean | 6 NW.b1 markers in run 9; run 11 has the well halo and its DRC had not ended | open | signoff drc |
-| LVS | clean | pass (run 9); run 11's had not ended | met (run 9) | signoff lvs |
+| LVS | clean | pass (run 11) | met | signoff lvs |
 | four-state check of the final netlist | no control output unknown after reset | pass (run 11) | met | scripts/xcheck.sh |
 | scan shift | every chain shifts | 8 chains pass (run 11) | met | scripts/scan_shift.sh |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload, both revisions) | met | signoff bench |
@@ -91,8 +91,9 @@ Closed:
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check.
-- CI (`make ci`) passed on commit 1696f86 in a fresh clone with an empty
-  HOME in 14 minutes 38 seconds.
+- CI (`make ci`) passed on commit c0b8c72 in a fresh clone with an empty
+  HOME in 15 minutes 34 seconds; the commits after it change the timing ECO
+  script and documents only.
 
 Open:
 
@@ -115,6 +116,13 @@ Open:
   The kit's later copy reads the decision margin 0.09 ns lower and setup
   elsewhere 0.24 ns lower on run 10.
 - The lanes are placed as blocks, not as the plan's stripes.
+- Three mutants in control logic survive, the same three as in the run
+  record "Mutants: three survivors" (the commit acknowledge synchronizer,
+  the commit pulse and the reset of `minima_due_valid`); the mutants check
+  passes with them.
+- Run 11's whole sign-off run had also passed rtl, mutants, routing, ir and
+  lvs by the time of writing; power, gatesim, drc and the record were still
+  running.
 
 ## Layout of the repository
 
