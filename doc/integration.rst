@@ -111,9 +111,8 @@ func    271.8 mW at typical, of which    sign-off power with the workload
 shift   not measured                     no activity file for shift exists
 ======  ===============================  ===================================
 
-The static drop was 0.16% on VDD and 0.13% on VSS at 218.7 mW (run 9, same
-grid and feed points). The figures of run 11 come with its whole sign-off
-run.
+The static drop is 0.23% on VDD and 0.17% on VSS (run 11, sign-off ir with
+these feed points).
 
 Hand-off views
 ==============

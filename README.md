@@ -41,7 +41,7 @@ The project's own checks ran on the same final database beside it.
 | electrical limits | Liberty's and the SDC's | every limit met, every port buffered (run 11) | met | signoff electrical |
 | clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (run 11, flow's SPEF) | met | scripts/clock_latency.tcl |
 | starting utilization | 53% plus or minus 1 | 53.79% final (run 11) | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | ir passes (run 11, figures in its report); 0.16% on VDD, 0.13% on VSS at 218.7 mW in run 9 | met | signoff ir, power |
+| static IR drop per rail | 3% | 0.23% on VDD, 0.17% on VSS (run 11); fed at the TopMetal1 and TopMetal2 crossings every 200 um | met | signoff ir |
 | channel mouths | at most 60% of the tracks | 60 to 67% on five mouths (run 11) | open | scripts/check_floorplan.py |
 | global route | no overflow | 0 overflow (runs 9, 10 and 11) | met | runs table |
 | detailed route and antennas | no violation | 0 router violations, sign-off antenna passes (run 11) | met | runs table |
@@ -101,9 +101,8 @@ Open:
   copies (run 11). The timing ECO's second round rerouted 16 nets after its
   repair and did not repair setup again. The ECO script now takes a third
   round when a reroute leaves a setup miss; that change has not been run.
-- Run 11's whole sign-off run (DRC, LVS, IR drop, clocks, power, gatesim,
-  mutants) had not ended; the NW.b1 halo and the trunk-sink buffers are
-  judged there.
+- Run 11's whole sign-off run was still in its DRC, power, gatesim and
+  record steps; the NW.b1 halo is judged there.
 - Channel mouths: 60 to 67% on five mouths, since the gate copies bring
   their clock and enable into the channels.
 - The ECO revision has not been run on the base's final database or signed
@@ -120,9 +119,6 @@ Open:
   record "Mutants: three survivors" (the commit acknowledge synchronizer,
   the commit pulse and the reset of `minima_due_valid`); the mutants check
   passes with them.
-- Run 11's whole sign-off run had also passed rtl, mutants, routing, ir and
-  lvs by the time of writing; power, gatesim, drc and the record were still
-  running.
 
 ## Layout of the repository
 
