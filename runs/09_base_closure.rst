@@ -224,7 +224,8 @@ clocks         fail    clock-pin slew and port skew pass; the check fails only b
 antenna        pass
 placement,     pass    design, size, bench, structure, coverage, crossings, grid,
 others                 equiv, parasitics, corners, macros, sdc, constrained,
-                       exceptions
+                       exceptions, rtl, mutants, routing, lvs
+ir             pass    0.23% on VDD, 0.17% on VSS
 =============  ======  ===================================================================
 
 The worst setup path, from sign-off's report::
