@@ -106,8 +106,8 @@ the 3% budget is what the block leaves.
 ======  ===============================  ===================================
 mode    power                            source
 ======  ===============================  ===================================
-func    271.8 mW at typical, of which    sign-off power with the workload
-        130.8 mW in the clock tree       run's activity, run 10
+func    271.0 mW at typical, of which    sign-off power with the workload
+        129.7 mW in the clock tree       run's activity, run 11
 shift   not measured                     no activity file for shift exists
 ======  ===============================  ===================================
 

@@ -208,8 +208,13 @@ tree step; the stages before it had the same inputs.
   26 enables of the upper-right queue gate copies. It repairs setup before
   its reroute, not after, so it did not see the loss.
 
-The whole ``signoff run`` was still in its DRC when this record was written.
-The checks that had ended:
+The whole ``signoff run`` ended with SIGNOFF FAIL after 79 minutes of DRC:
+24 checks pass, slack is open, and drc, clocks and electrical fail only
+because their pending rows still stood while every item passed::
+
+    SIGNOFF FAIL sgm_engine (not signed off): 24 passed; failed: drc, clocks,
+    electrical; open: slack; not applicable: lock, frozen, rebuilt, levels,
+    faults, record
 
 =============  ======  ===================================================================
 check          result  figure or first failure
@@ -219,8 +224,12 @@ slack          open    setup -0.515 ns at slow on 26 of 25,838 endpoints (queue 
                        an A_DIN behind a hold delay cell)
 electrical     fail    every limit met; the check fails only because its pending row
                        still stood, which is now removed
-clocks         fail    clock-pin slew and port skew pass; the check fails only because
-                       its pending row still stood, which is now removed
+clocks         fail    clock-pin slew 46.2 ps, port skew 0.099 ns; the check fails only
+                       because its pending row still stood, which is now removed
+drc            fail    the kit's deck finds nothing (NW.b1 closed); the check fails
+                       only because its pending row still stood, which is now removed
+power          pass    271.0 mW, 129.7 mW of it in the clock tree
+gatesim        pass
 antenna        pass
 placement,     pass    design, size, bench, structure, coverage, crossings, grid,
 others                 equiv, parasitics, corners, macros, sdc, constrained,
@@ -246,8 +255,9 @@ one of them moves the arrival by tenths of a nanosecond. The ECO script now
 takes a third round when a reroute leaves a setup miss as well as a hold,
 slew or capacitance miss. That change has not been run yet.
 
-The project's own checks on run 11's final database, run beside the sign-off
-run with the same scripts that ``make signoff`` calls after it:
+The project's own checks on run 11's final database, which ``make signoff``
+ran after the sign-off run (and which gave the same results when run beside
+it):
 
 ==========================  ======  ==================================================
 check                       result  figure
@@ -267,7 +277,7 @@ setup at slow (sign-off)    +0.0007 ns           -0.515 ns
 hold at fast (sign-off)     -0.023 ns            passes (+0.074 ns)
 capacitance over limit      3 pins, 314.3 fF     none
 unbuffered scan ports       9                    none
-clock-pin slew at typical   152.05 ps            passes
+clock-pin slew at typical   152.05 ps            46.2 ps
 four-state, final netlist   fail (69 samples)    pass
-DRC NW.b1                   6 (run 9)            DRC not finished
+DRC NW.b1                   6 (run 9)            none
 ==========================  ===================  ===================

@@ -25,7 +25,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 10     a2e6148   sign-off [#]_   >= 0         0.0       -0.023      0           not run    53.71%       08_gate_copies_eco
 11     e158c31   global route    -0.050       -0.282    +0.013      0           not run    n/a          09_base_closure
 11     e158c31   detailed route  -0.455       -8.800    -0.028      0           0 router   n/a          09_base_closure
-11     e158c31   sign-off [#]_   -0.515       -8.472    >= 0        0           running    53.79%       09_base_closure
+11     e158c31   sign-off        -0.515       -8.472    +0.074      0           0          53.79%       09_base_closure
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -70,7 +70,6 @@ own figure after repair under the flow SDC, and its detailed-route row the
 timing ECO's figure before repair on wires extracted as sign-off extracts
 them (setup at slow on the flow SDC, whose worst endpoints are ``scan_en``
 pins that sign-off holds by case analysis; hold at fast).
-
-.. [#] The whole ``signoff run`` of run 11, read while its DRC was still
-   running: setup at slow under the sign-off SDC, hold passing at every
-   corner, and the floorplan check's utilization.
+Its sign-off row is the whole ``signoff run`` (setup at slow under the
+sign-off SDC, hold at fast, the kit's DRC deck) and the floorplan check's
+utilization.
