@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts detail-route route final gds views ci-flow ci \
 	timing-place timing-cts timing-route timing-final check-floorplan clock-latency \
-	pictures power-sources signoff-early signoff clean-flow eco-rtl
+	pictures power-sources signoff-early signoff signoff-base signoff-eco clean-flow eco-rtl
 
 # FLOW STAGES
 # A stage is redone when the content of its inputs changes, not their dates
@@ -109,12 +109,29 @@ signoff-early:
 	signoff run signoff/sgm_engine.toml --early $(CHECK_DB) --out build/signoff/early
 
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails at
-# the end if any did.
+# Both revisions: the base is built and signed off, and the ECO revision is
+# made from the base's final database while the base's checks run, then
+# signed off. Every check runs even when an earlier one fails, and the target
+# fails at the end if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
 
 signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	wait $$base || status=1; \
+	cat $(BUILD)/signoff_base.log; \
+	if [ -f $(ECO_RESULTS)/6_final.odb ]; then \
+		$(MAKE) --no-print-directory signoff-eco || status=1; \
+	else \
+		echo "signoff: the ECO revision was not built, so it is not signed off"; status=1; \
+	fi; \
+	exit $$status
+
+# One revision: the sign-off command and the project's own checks on its
+# final database.
+signoff-base:
 	status=0; \
 	signoff run signoff/sgm_engine.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	openroad -no_splash -python -exit scripts/check_floorplan.py \
@@ -122,6 +139,16 @@ signoff: gds
 	scripts/clock_latency.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_final scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_final scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	signoff run signoff/sgm_engine_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	openroad -no_splash -python -exit scripts/check_floorplan.py \
+		$(ECO_RESULTS)/6_final.odb flow/config.mk || status=1; \
+	scripts/clock_latency.tcl $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
+	XCHECK_BUILD=$(CURDIR)/build/xcheck_eco scripts/xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
+	SCAN_BUILD=$(CURDIR)/build/scan_eco scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement, where the chains are already

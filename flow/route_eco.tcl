@@ -83,38 +83,53 @@ proc next_size {inst} {
     return $best
 }
 
-# DRIVERS OVER THEIR CAPACITANCE LIMIT
+# DRIVERS OVER THEIR CAPACITANCE OR SLEW LIMIT
 # repair_design times the nets that it could buffer by the placement
 # estimate, which lies under the extracted load, and left drivers up to 5%
 # over their limit on the extracted wires. Each such driver takes the next
-# drive strength of its cell, whose limit is twice as high.
-proc upsize_overloaded {} {
-    set block [ord::get_db_block]
+# drive strength of its cell, whose limit is twice as high. A slew violation
+# can stand on a load pin, so the net's driver is taken for it.
+proc upsize_overloaded {{checks -max_capacitance}} {
     sta::redirect_string_begin
-    report_check_types -max_capacitance -violators -max_count 1000
+    report_check_types {*}$checks -violators -max_count 1000
     set text [sta::redirect_string_end]
     set upsized 0
+    set seen [dict create]
     foreach line [split $text \n] {
-        if {![regexp {^(\S+)/[^/\s]+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        if {![regexp {^(\S+/[^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
             continue
         }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::warn FLW 981 "Capacitance violation on $name, which is not an instance."
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            utl::warn FLW 981 "Violation on $name, which is not an instance pin."
             continue
         }
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            utl::warn FLW 984 "Violation on $name, whose net has no driving cell."
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_property $cell full_name]
+        if {[dict exists $seen $cell_name]} {
+            continue
+        }
+        dict set seen $cell_name 1
+        set inst [sta::sta_to_db_inst $cell]
         set larger [next_size $inst]
         if {$larger eq ""} {
-            utl::warn FLW 982 "No larger cell for $name ([[$inst getMaster] getName])."
+            utl::warn FLW 982 "No larger cell for $cell_name ([[$inst getMaster] getName])."
             continue
         }
         $inst swapMaster [[ord::get_db] findMaster $larger]
         incr upsized
     }
-    utl::info FLW 983 "$upsized drivers over their capacitance limit upsized."
+    utl::info FLW 983 "$upsized drivers over their [join [string map {-max_ {}} $checks] { or }] limit upsized."
 }
 
 # ECO ROUND
@@ -150,20 +165,32 @@ proc eco_round {round hold_margin} {
     # lies below the extracted load. Without a margin it left slew and
     # capacitance misses on the extracted wires, so it works 20% inside the
     # limits, and only where a limit is broken.
-    if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
-            || [sta::max_fanout_violation_count]} {
-        set design_args {-slew_margin 20 -cap_margin 20 -verbose}
-        append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-        repair_design {*}$design_args
+    #
+    # A later round sizes only. In run 11 the second round's repair_design
+    # put 4 buffers into the enable nets of the upper-right queue's gate
+    # copies, timed them by the placement estimate (-1.0 ns, sized back to
+    # +0.015), and their routed wires then read -0.515 ns. Cells that only
+    # change size keep their wires, so what a later round repairs holds once
+    # routed.
+    if {$round == 1} {
+        if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]
+                || [sta::max_fanout_violation_count]} {
+            set design_args {-slew_margin 20 -cap_margin 20 -verbose}
+            append_env_var design_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+            repair_design {*}$design_args
+        }
+        upsize_overloaded
+        set sequence sizeup,swap,clone,split
+    } else {
+        upsize_overloaded {-max_capacitance -max_slew}
+        set sequence sizeup,swap
     }
 
     # On a routed database the moves that rebuild a buffer tree from the global
     # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
-    # cloning and load splits only. Hold is repaired to the margin once any
-    # endpoint fails.
-    upsize_overloaded
-
-    repair_timing -setup -sequence sizeup,swap,clone,split -repair_tns 100 -verbose
+    # and in the first round cloning and load splits. Hold is repaired to the
+    # margin once any endpoint fails.
+    repair_timing -setup -sequence $sequence -repair_tns 100 -verbose
     if {[sta::endpoint_violation_count min]} {
         repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
     }
@@ -323,9 +350,10 @@ source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 # The first round times the nets it changes by their placement estimate, and
 # that overrated the wire delay on long nets, so hold misses of up to 0.14 ns
 # came back once they were extracted. A second round repairs them on the
-# extracted wires. Each round repairs before it reroutes, and in run 11 the
-# reroute of round 2 alone took 0.5 ns from gate enables driven through
-# weak fanout buffers, so a setup miss left by a reroute gets a round too.
+# extracted wires. Each round repairs before it reroutes. In run 11 the
+# reroute of round 2 took 0.5 ns from gate enables that its repair_design had
+# buffered by the estimate, so later rounds only size cells, and a setup miss
+# left by a reroute gets a round too.
 set changed 0
 foreach round {1 2 3} {
     if {$round > 1 && ![sta::endpoint_violation_count max] && ![sta::endpoint_violation_count min]
