@@ -80,6 +80,11 @@ for stage in 1 2 3 4 5 6 7; do
   # The flow compares the steps of a stage with each other too, so the files
   # are touched one by one in step order, results last.
   if [ -f "$result" ] && [ -f "$stamps/$stage" ] && [ "$(cat "$stamps/$stage")" = "$digest" ]; then
+    # The clock period that synthesis reads is made from the SDC, and a
+    # fresh checkout dates the SDC after it, so it is touched first.
+    if [ "$stage" = 1 ] && [ -f "${folders[0]}/clock_period.txt" ]; then
+      touch "${folders[0]}/clock_period.txt"
+    fi
     for folder in "${folders[@]:1}" "${folders[0]}"; do
       if [ -d "$folder" ]; then
         stage_files "$folder" "$stage" | while read -r file; do
