@@ -139,6 +139,7 @@ signoff-base:
 	scripts/clock_latency.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef || status=1; \
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_final scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_final scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/eco_margin.tcl build/signoff/sgm_engine || status=1; \
 	exit $$status
 
 signoff-eco:
