@@ -165,6 +165,8 @@ ci:
 	scripts/crossing_registers.sh
 	scripts/held_data.sh
 	scripts/port_trace.sh --check
+	$(MAKE) --no-print-directory eco-rtl
+	scripts/eco_bench.sh
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
