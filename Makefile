@@ -140,6 +140,7 @@ signoff-base:
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_final scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_final scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/eco_margin.tcl build/signoff/sgm_engine || status=1; \
+	POWER_BUILD=$(CURDIR)/build/shift_power scripts/shift_power.sh $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -150,6 +151,7 @@ signoff-eco:
 	scripts/clock_latency.tcl $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_eco scripts/xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_eco scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	POWER_BUILD=$(CURDIR)/build/shift_power_eco scripts/shift_power.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # CI runs the flow through global placement, where the chains are already

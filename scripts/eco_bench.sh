@@ -43,7 +43,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
      "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
      "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
      "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-     "$root/tests/models/sg13g2_slgcp_1.sv" "${design[@]}" "$root/tests/tb/sgm_engine_tb.sv" \
+     "$root/tests/scan/sg13g2_slgcp_1.sv" "${design[@]}" "$root/tests/tb/sgm_engine_tb.sv" \
      > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   fail "Verilator could not build the bench, see $build/build.log"

@@ -63,6 +63,11 @@ module sgm_engine_scan_tb;
   int length [CHAINS];
   int inverted [CHAINS];
   int cycles;
+  int filled;                        // cycles until the longest chain is full
+
+  // ACTIVITY
+  string activity_file;
+  int activity_cycles;
 
   // PATTERN AND RESPONSE
   logic [31:0] state [CHAINS];
@@ -115,11 +120,33 @@ module sgm_engine_scan_tb;
       $finish;
     end
 
+    filled = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (length[chain] > filled) begin
+        filled = length[chain];
+      end
+    end
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      if (!$value$plusargs("activity_cycles=%d", activity_cycles)) begin
+        activity_cycles = 400;
+      end
+      if (filled + activity_cycles + 1 > cycles) begin
+        cycles = filled + activity_cycles + 1;
+      end
+    end
+
     // SHIFT
     // The response is sampled on the falling edge, before the next pattern
     // bit is driven, so bit k of the pattern appears at sample k + length.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      // The record runs from here to the end of the shift, because $dumpoff
+      // has no effect under Verilator.
+      if (cycle == filled && activity_file != "") begin
+        $dumpfile(activity_file);
+        $dumpvars(0, dut);
+        $display("ACTIVITY %0d cycles from %0d ns", cycles - 1 - filled, $time);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         received[chain].push_back(scan_out[chain]);
         state[chain] = next_state(state[chain]);
