@@ -9,9 +9,11 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # PARASITICS
-# OpenRCX on the routed wires, with the technology LEF's via resistances
-# (the database holds the estimate's tenth of them) and the capacitance
-# scaled per corner as sign-off scales the nominal rules.
+# OpenRCX on the routed wires, with the capacitance scaled per corner as
+# sign-off scales the nominal rules. The cut layers get the technology LEF's
+# via resistances back from the estimate's tenth, although on run 11 the
+# typical SPEF came out the same without it (OpenRCX takes the resistance of
+# the via definitions).
 set lef [odb::dbDatabase_create]
 odb::read_lef $lef $::env(TECH_LEF)
 foreach layer [[$lef getTech] getLayers] {
