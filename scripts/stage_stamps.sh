@@ -38,7 +38,7 @@ patterns_3="3_*"
 patterns_4="4_*"
 patterns_5="5_1_* 5_2_*"
 patterns_6="5_3_* 5_route.*"
-patterns_7="6_*"
+patterns_7="6_*"  # the GDS is merged from the final database, so it goes last
 finished=(1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_2_route.odb 5_route.odb 6_final.odb)
 
 stage_files() {
@@ -46,7 +46,7 @@ stage_files() {
   list=patterns_$stage
   for pattern in ${!list}; do
     find "$folder" -maxdepth 1 -name "$pattern"
-  done | sort
+  done | sort | awk '/\.gds$/ { merged = merged $0 "\n"; next } { print } END { printf "%s", merged }'
 }
 
 digest=""
@@ -85,10 +85,19 @@ for stage in 1 2 3 4 5 6 7; do
     if [ "$stage" = 1 ] && [ -f "${folders[0]}/clock_period.txt" ]; then
       touch "${folders[0]}/clock_period.txt"
     fi
+    # The final report's target is its log, made from the filled database,
+    # so the fill step's results go ahead of the logs.
+    if [ "$stage" = 7 ]; then
+      find "${folders[0]}" -maxdepth 1 -name "6_1_fill.*" | sort | while read -r file; do
+        touch "$file"
+      done
+    fi
     for folder in "${folders[@]:1}" "${folders[0]}"; do
       if [ -d "$folder" ]; then
         stage_files "$folder" "$stage" | while read -r file; do
-          touch "$file"
+          if [ "$stage" != 7 ] || [ "$folder" != "${folders[0]}" ] || [[ $(basename "$file") != 6_1_fill.* ]]; then
+            touch "$file"
+          fi
         done
       fi
     done
