@@ -230,6 +230,7 @@ module sgm_engine_tb;
   int forced_gap_cycles;
   credit_policy_t credit_policy;
   bit spurious_returns;
+  bit spurious_on_issue;             // every eligible cycle with a beat issued
 
   int next_beat;
   int offer_limit;
@@ -333,6 +334,7 @@ module sgm_engine_tb;
     forced_gap_cycles = 0;
     credit_policy = CREDIT_PROMPT;
     spurious_returns = 1'b0;
+    spurious_on_issue = 1'b0;
     cycle = 0;
     next_beat = 0;
     offer_limit = 0;
@@ -608,7 +610,8 @@ module sgm_engine_tb;
     if (amount > buffer)
       amount = buffer;
 
-    if (spurious_returns && credited_ahead == 0 && amount < 3 && random_below(4) == 0) begin
+    if (spurious_returns && credited_ahead == 0 && amount < 3
+        && ((spurious_on_issue && take == 1) || random_below(4) == 0)) begin
       offer = amount + 1 + random_below(3 - amount);
       if (credit + offer - take > CREDITS && offer > buffer) begin
         credited_ahead = CREDITS - (credit - take + buffer);
@@ -1879,9 +1882,12 @@ module sgm_engine_tb;
     credit_policy = CREDIT_BURSTS;
     play_strips(1, 1);
 
-    // Prompt returns keep the count near 16, where the cap acts
+    // Prompt returns keep the count near 16, where the cap acts. A cycle
+    // that issues a beat there always offers an early return, because the
+    // random offers alone can miss the cap with a beat issued.
     wait_transferred(strip_first[1] + 100);
     credit_policy = CREDIT_PROMPT;
+    spurious_on_issue = 1'b1;
     drain(40);
 
     missing = 0;
