@@ -191,12 +191,19 @@ How it was shown
   ``pause`` tied to 0, and prove all 892 ``$equiv`` cells. With ``pause``
   tied to 1 the same run leaves one unproven.
 
-Not run for the ECO revision:
+Layout ECO and sign-off (run 12):
 
-- a bench run with pause pulses and two-bit credits, which the testbench does
-  not have yet, so no sum was compared with the reference model while the
-  pins were live
-- synthesis of the whole engine and the layout ECO
-- timing of ``sum_pause`` and ``sum_credit[1]`` to the ready flops and the
-  credit counter
-- scan and sign-off with the ECO's own configuration
+- The ECO's synthesis changed 15 of 28,278 endpoints. The layout ECO on the
+  base's final database removed 40 cells and added 41, moved none, added 5
+  antenna diodes and rerouted 17 nets, with no routing or antenna violation
+  left.
+- On the sign-off extraction at slow (full period) the base's decision
+  flops kept +0.4245 ns. In the ECO revision the ready flops keep +0.164 ns
+  (``g_decision[0].ready``), ``cost_ready`` +0.183 ns and the path from
+  ``sum_credit[0]`` to ``cost_ready`` +1.751 ns (``scripts/eco_margin.tcl
+  -limit 0`` on the ECO's sign-off folder). The worst setup path of the ECO
+  revision is the base's, at +0.020 ns.
+- The ECO bench runs (two-bit credits, pause in every case of the interface)
+  pass on the patched RTL and on its gate-level netlists; the sign-off run
+  of the ECO configuration is in the run record "Setup closure and release
+  1.0".

@@ -79,7 +79,9 @@ shift             1            1              both at 40 ns
 Each mode has its own SDC (``sgm_engine_func.sdc``, ``sgm_engine_shift.sdc``).
 In shift mode both clocks are driven by the tester at 25 MHz and the scan
 ports have most of the period. Every clock gate passes the clock while
-``scan_en`` is high.
+``scan_en`` is high. The SRAM enables are not blocked in shift mode, so the
+macros are read and written with the shifted data, and their contents do
+not survive a scan shift.
 
 =========  ===========  ===========  ============================
 chain      clock        length       ports
@@ -104,14 +106,17 @@ floorplan). The block's drop and the chip's drop add, so the chip's share of
 the 3% budget is what the block leaves.
 
 ======  ===============================  ===================================
-mode    power                            source
+mode    power at typical                 source
 ======  ===============================  ===================================
-func    271.0 mW at typical, of which    sign-off power with the workload
-        129.7 mW in the clock tree       run's activity, run 11
-shift   not measured                     no activity file for shift exists
+func    271.0 mW, of which 129.7 mW in   sign-off power with the workload
+        the clock tree                   run's activity, run 12 (both
+                                         revisions)
+shift   63.3 mW, of which 26.1 mW in     ``scripts/shift_power.sh``: every
+        the clock tree                   chain shifting a random pattern at
+                                         25 MHz, run 12 (base)
 ======  ===============================  ===================================
 
-The static drop is 0.23% on VDD and 0.17% on VSS (run 11, sign-off ir with
+The static drop is 0.23% on VDD and 0.17% on VSS (run 12, sign-off ir with
 these feed points).
 
 Hand-off views
@@ -135,7 +140,12 @@ file                         contents
 ===========================  =============================================
 
 Each corner's Liberty is written in a session that loads only that corner,
-so the fast view carries the fast clock-to-output delays.
+so the fast view carries the fast clock-to-output delays. The models are
+written without the SDC's driving cell on the inputs, and they time the
+functional mode only, so ``scan_en``, ``test_mode`` and the unread inputs
+have no arcs. Both SDC files source the sign-off command's ``sdc.tcl``,
+which places the port budgets at the mean clock arrival, so a chip flow
+that reads them needs that file or the equivalent latencies.
 
 Differences between the revisions
 =================================

@@ -26,6 +26,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 11     e158c31   global route    -0.050       -0.282    +0.013      0           not run    n/a          09_base_closure
 11     e158c31   detailed route  -0.455       -8.800    -0.028      0           0 router   n/a          09_base_closure
 11     e158c31   sign-off        -0.515       -8.472    +0.074      0           0          53.79%       09_base_closure
+12     e158c31   sign-off        +0.032       0.0       +0.074      0           0          53.79%       10_release
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -73,3 +74,9 @@ pins that sign-off holds by case analysis; hold at fast).
 Its sign-off row is the whole ``signoff run`` (setup at slow under the
 sign-off SDC, hold at fast, the kit's DRC deck) and the floorplan check's
 utilization.
+
+Run 12 is run 11's build folder in a new checkout of commit 07d12b9, under
+``make signoff SIGNOFF_ARGS=--record``. Stages 1 to 5 had the same inputs as
+in run 11 and were kept, so its global and detailed route are run 11's. The
+timing ECO, fill, GDS and both revisions' sign-off were redone. Its sign-off
+row is the base's whole ``signoff run`` (SIGNOFF PASS) on commit 88b99c8.

@@ -12,111 +12,138 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed block of run 11 (commit 214bbd1), drawn by `flow/picture.py`: the
-macro column on the east edge with its pair channels (cells in the colour of
-their memory unit) and the minima channel, the lanes in blue, green, orange
-and purple, the scheduler in red, the register port in black on the west
-edge and the clock tree in pale yellow. Combinational cells that synthesis
-left with serial names take the colour of most of their neighbours. The
-placer forms a block for each lane rather than the plan's north-to-south
-stripes, since the lanes are not fenced; the pins follow the stripes.
+Routed base revision of run 12, drawn by `flow/picture.py`: the macro column
+on the east edge with its pair channels (cells in the colour of their memory
+unit) and the minima channel, the lanes in blue, green, orange and purple,
+the scheduler in red, the register port in black on the west edge and the
+clock tree in pale yellow. Combinational cells that synthesis left with
+serial names take the colour of most of their neighbours. The placer forms a
+block for each lane rather than the plan's north-to-south stripes, since the
+lanes are not fenced; the pins follow the stripes.
+
+## Release 1.0
+
+Release 1.0 is tagged v1.0 once the ECO revision's second sign-off run has
+ended. Its figures come from run 12 (run record "Setup
+closure and release 1.0"), `make signoff SIGNOFF_ARGS=--record`, which
+builds the base, signs it off, builds the ECO revision from the base's final
+database, signs that off, and runs the project's own checks on both final
+databases.
+
+- The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed`
+  (whole sign-off run on commit 88b99c8).
+- The ECO revision is not signed off yet. Its whole sign-off run on commit
+  88b99c8 ended `SIGNOFF FAIL sgm_engine_eco: 29 passed; failed: gatesim`,
+  where one bench run failed its own stimulus condition from an all-ones
+  start, not a check of the design. The testbench was fixed (commit
+  3f932af), and a second whole run on the same ECO database was still
+  running at this commit, with every check up to LVS passed (gatesim 24 of
+  24).
+
+Run 12 continued run 11's build folder, which began empty, in a new
+checkout of commit 07d12b9. The stage stamps found synthesis to detailed
+route unchanged in content, so those stages are run 11's, and the timing
+ECO, fill, GDS, the ECO revision and every check were redone. The commits
+after 07d12b9 change the project's own checks, the testbench and the
+documents, not the flow; the base's sign-off run was started again on
+88b99c8 once its pending slack row had been removed. No single `make
+signoff` from an empty build folder has yet run through both revisions on
+one commit.
 
 ## Targets and results
 
-Figures come from run 11 unless a row names another run. Run 11 is `make
-signoff SIGNOFF_ARGS=--record` from an empty build folder (RTL of e158c31,
-flow of 214bbd1; it began on 396de15 and went on from the clock tree step
-after a fix, run record "Closure of the base revision by class"). Its whole
-`signoff run` ended with SIGNOFF FAIL: 24 checks pass, slack is open, and
-drc, clocks and electrical fail only because their pending rows still
-stood while every item passed (the rows are now removed). runs/signoff.csv
-holds its figures. The project's own checks passed on the same database.
-
-| target | required | measured | state | run |
+| target | required | base (run 12) | ECO revision (run 12) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | -0.515 ns on 26 gate enables of the upper-right queue (run 11); +0.0007 ns in run 10 | open | signoff slack |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | passes at every corner, worst +0.074 ns at fast (run 11) | met | signoff slack |
-| placed timing within 5% of the period | WNS >= -0.375 ns | no setup violation at placement (run 8) | met | run record "Pair staging and a clean run to global route" |
-| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained and exceptions pass, port skew 0.099 ns (run 11) | met | signoff clocks |
-| clock pins | slew at most 150 ps at typical | 46.2 ps with the 22 trunk sinks on leaf buffers (run 11); 152.05 ps in run 10 | met | signoff clocks |
-| electrical limits | Liberty's and the SDC's | every limit met, every port buffered (run 11) | met | signoff electrical |
-| clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (run 11, flow's SPEF) | met | scripts/clock_latency.tcl |
-| starting utilization | 53% plus or minus 1 | 53.79% final (run 11) | met | scripts/check_floorplan.py |
-| static IR drop per rail | 3% | 0.23% on VDD, 0.17% on VSS (run 11); fed at the TopMetal1 and TopMetal2 crossings every 200 um | met | signoff ir |
-| channel mouths | at most 60% of the tracks | 60 to 67% on five mouths (run 11) | open | scripts/check_floorplan.py |
-| global route | no overflow | 0 overflow (runs 9, 10 and 11) | met | runs table |
-| detailed route and antennas | no violation | 0 router violations, sign-off antenna passes (run 11) | met | runs table |
-| DRC | clean | clean with the kit's deck, no waiver (run 11); 6 NW.b1 markers in run 9 | met | signoff drc |
-| LVS | clean | pass (run 11) | met | signoff lvs |
-| four-state check of the final netlist | no control output unknown after reset | pass (run 11) | met | scripts/xcheck.sh |
-| scan shift | every chain shifts | 8 chains pass (run 11) | met | scripts/scan_shift.sh |
-| sustained throughput | at least 0.94 pixel per cycle | 0.9907 (bench run workload, both revisions) | met | signoff bench |
-| latency without stalls | at most 9 cycles | 7 (bench run workload, both revisions) | met | signoff bench |
-| port trace against the frozen revision | matches | 20,000 cycles match for the RTL of e158c31, and for the ECO revision with both new pins low | met | scripts/port_trace.sh, eco/port_trace_pins_low.sh |
-| hold-decision slack for the ECO | at least 0.3 ns | +0.3147 ns on run 10 (sign-off extraction); not read on run 11 | met (run 10) | run record "Closure of the base revision by class" |
-| outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | met | signoff goals |
-| planned size | 43,332 cells at four lanes (specification, Size) | 51,170 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | met | signoff size |
-| ECO revision | signed off, at most 250 cells added or moved | tried on a copy of run 10 only: 39 added, 0 moved, frozen and equiv pass (partial run) | open | run record "Closure of the base revision by class" |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.032 ns | +0.020 ns | met |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.074 ns at fast | +0.074 ns at fast | met |
+| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions pass; port skew 0.099 ns | pass; port skew 0.104 ns | met |
+| clock pins | slew at most 150 ps at typical | 46.2 ps | 46.2 ps | met |
+| electrical limits | Liberty's and the SDC's | every limit met | every limit met | met |
+| clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (flow SPEF) | 2.543 ns | met |
+| DRC | clean, no waiver | clean with the kit's deck | clean | met |
+| LVS | clean | pass | pass | met |
+| static IR drop per rail | 3% | 0.23% | 0.23% | met |
+| power, functional mode | reported | 271.0 mW at typical, 129.7 mW of it in the clock tree | 271.0 mW, 129.7 mW in the clock tree | reported |
+| power, scan shift mode | reported | 63.3 mW at typical, 26.1 mW of it in the clock tree (`scripts/shift_power.sh`) | 63.3 mW, 26.1 mW in the clock tree | reported |
+| global and detailed route | no overflow, no violation | 0 overflow, 0 violations | 0 violations after the ECO route | met |
+| four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
+| scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
+| sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
+| latency without stalls | at most 9 cycles | 7 | 7 | met |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | +0.4245 ns (`scripts/eco_margin.tcl`) | not required | met |
+| cells added or moved by the ECO | at most 250 | not applicable | 41 added, 0 moved (40 removed) | met |
+| starting utilization | 53% plus or minus 1 | 53.79% final | 53.79% | met |
+| channel mouths | at most 60% of the tracks | 60 to 67% on five mouths | the same five | open |
+| outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
+| planned size | 43,332 cells at four lanes (specification, Size) | 51,202 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | 51,260 | met |
+| port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
+
+Figures of the base come from run 12's sign-off run and runs/signoff.csv;
+the clock insertion delay, utilization, mouths, four-state, scan shift,
+margin and shift power come from the project's own checks on the same
+database. The port trace is `scripts/port_trace.sh` and
+`eco/port_trace_pins_low.sh` on the RTL.
 
 ## Status
 
-The base revision is not signed off. Run 11 closed hold, the electrical
-limits, the scan port buffers, the clock-pin slew, DRC (NW.b1) and the
-four-state check of the final netlist, and lost setup on 26 gate enables in
-the second round of its timing ECO. Setup is the only miss of its whole
-sign-off run. Every miss stands in signoff/pending with its figure.
+The base revision is signed off (run 12). The ECO revision meets every
+target in the table, and its sign-off waits for a whole run without the
+testbench fault; every other open item stands in signoff/pending.
 
 Closed:
 
-- Specification, interface, review table (R1 to R18), hold-loop record with
-  the ECO revision's change, and integration notes (doc/).
-- RTL of every unit at full size with four lanes, the reference model and the
-  testbench: `signoff run --only lock,design,bench,coverage,mutants` passes
-  in CI with 12 bench runs.
-- One RTL change after freeze (commit e158c31): the stall-count clear flag is
-  held without a reset, and both resets must be asserted at power-up (review
-  rows R17 and R18). Bench run `stall_clear_reset`, `scripts/held_data.sh`
-  and the crossing-register check cover it; the latter two fail on the
-  previous register port.
-- The ECO revision's function: rules in the specification and interface, a
-  cycle model (`model/scheduler.py`), `eco/rtl.patch` with `make eco-rtl`,
-  five ECO bench runs (12 of 12 pass on the patched RTL with
-  design_eco.json; the ECO runs fail on the base RTL).
-- The ECO layout script (`make eco`) and `signoff/sgm_engine_eco.toml`,
-  tried on a copy of run 10.
-- `make views` and `make views-eco` write GDS, abstract LEF, netlist, SDC per
-  mode, and Liberty and SPEF for the slow, typical and fast corners. The
-  view script was tried at the slow corner on run 10's database; the make
-  targets have not been run.
+- Both revisions' function: specification, interface, review table (R1 to
+  R18), hold-loop record with the ECO revision's change, reference model
+  and bank schedule model, RTL of every unit, and the testbench with 12
+  bench runs for each revision. The ECO revision's five base runs beyond
+  the bench check's twelve run in `scripts/eco_bench.sh`.
+- Setup: the timing ECO's rounds after the first now only size cells, so
+  their repairs hold once routed. Run 11 had lost 0.515 ns there.
+- The base revision's sign-off (SIGNOFF PASS, run 12) and its own checks.
+- The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
+  outline and clock tree, and every layout check of its sign-off passed
+  (run 12).
+- Hand-off views: `make views` and `make views-eco` built GDS, abstract
+  LEF, netlist, SDC per mode, and Liberty and SPEF for the slow, typical and
+  fast corners of both revisions on run 12 (the two LEFs are identical, and
+  each Liberty orders its arcs slow, typical, fast).
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
-  floorplan check, crossing-register check.
-- CI (`make ci`) passed on commit c0b8c72 in a fresh clone with an empty
-  HOME in 15 minutes 34 seconds; the commits after it change the timing ECO
-  script and documents only.
+  floorplan check, crossing-register check, ECO margin, shift power, ECO
+  bench runs.
+- CI (`make ci`) passed on commit 3f932af in a fresh clone with an empty
+  HOME, in 23 minutes 58 seconds on a machine shared with two sign-off runs
+  (15 minutes 34 seconds alone, on c0b8c72).
 
 Open:
 
-- Setup at slow: -0.515 ns on 26 enables of the upper-right queue gate
-  copies (run 11). The timing ECO's second round rerouted 16 nets after its
-  repair and did not repair setup again. The ECO script now takes a third
-  round when a reroute leaves a setup miss; that change has not been run.
-- Channel mouths: 60 to 67% on five mouths, since the gate copies bring
-  their clock and enable into the channels.
-- The ECO revision has not been run on the base's final database or signed
-  off, and the hand-off views of both revisions and release 1.0 wait for it.
+- Channel mouths: 60 to 67% of the tracks on five mouths against 60%,
+  since the gate copies bring their clock and enable into the channels.
+  Global route had no overflow and detailed route no violation in runs 10,
+  11 and 12. Listed in signoff/pending.
+- Keep-outs at global placement: 176 cells on the wrong side of a channel
+  fence in the CI database, which the fence script moves before detailed
+  placement. Listed in signoff/pending.
+- The sign-off bench takes twelve runs, so the ECO revision's other five
+  base runs stand in the project's own script (signoff/pending, a `tool:`
+  row).
+- Setup at slow has +0.032 ns on the enables of the vertical queue's gate
+  copies, reached through fanout buffers of `sg13g2_buf_1` with slews over
+  1 ns. The margin is thin and would move with any change near those nets.
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
-  per tied pin (0.095 mm2). Neither was changed in this milestone.
-- The flow and sign-off read the platform copy of the standard-cell Liberty.
-  The kit's later copy reads the decision margin 0.09 ns lower and setup
-  elsewhere 0.24 ns lower on run 10.
+  per tied pin (0.095 mm2). Neither was changed.
+- The SRAM enables are not blocked in shift mode, so memory contents do not
+  survive a scan shift.
+- The hand-off SDC files source the sign-off command's `sdc.tcl` for the
+  port budgets.
+- The flow and sign-off read the platform copy of the standard-cell
+  Liberty. The kit's later copy reads the decision margin 0.09 ns lower and
+  setup elsewhere 0.24 ns lower on run 10.
 - The lanes are placed as blocks, not as the plan's stripes.
 - Three mutants in control logic survive, the same three as in the run
-  record "Mutants: three survivors" (the commit acknowledge synchronizer,
-  the commit pulse and the reset of `minima_due_valid`); the mutants check
-  passes with them.
+  record "Mutants: three survivors"; the mutants check passes with them.
 
 ## Layout of the repository
 
@@ -148,14 +175,18 @@ The test command, which CI runs:
 It runs the reference model's self-test and the bank schedule model, `signoff
 run --only lock,design,bench,coverage,mutants`, the four-state reset check,
 the crossing-register check, the held-data check, the port trace replay,
+the ECO revision's five base runs beyond the bench's twelve,
 the flow through global placement, `signoff run --early` on that database
 and the floorplan check.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks of the final database
-(floorplan, clock insertion delay, four-state reset check on the final
-netlist, scan shift simulation). `make power-sources` regenerates the IR
-feed points from the floorplan.
+whole sign-off of the base and the project's own checks of its final
+database (floorplan, clock insertion delay, four-state reset check on the
+final netlist, scan shift simulation, ECO margin, shift power), builds the
+ECO revision from the base's final database meanwhile, and then signs off
+the ECO revision with the same own checks. `make signoff-base` and `make
+signoff-eco` run one revision's checks. `make power-sources` regenerates
+the IR feed points from the floorplan.
 `make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv.
 
 The flow's stages are `make synth floorplan place cts detail-route route
