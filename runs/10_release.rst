@@ -178,6 +178,17 @@ base sign-off verdict       FAIL                 PASS
 ECO margin (decision)       +0.4274 ns           +0.4245 ns
 ==========================  ===================  ===================
 
+Run 13
+------
+
+Run 13 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder,
+started on commit 4b45bcd at the lowest priority beside run 12. Its
+synthesized netlist, placed database and tree database are byte-identical
+to run 11's, and its global route gives the same figures (-0.050 ns setup,
++0.013 ns hold after repair). It was in detailed routing when this record
+was written, and its build folder keeps the finished stages for the next
+session.
+
 Checks added in this milestone
 ------------------------------
 
