@@ -142,8 +142,12 @@ every cycle that issues a beat while the count stands near 16 (commit
 3f932af), which gives 7 to 12 such cases from zero, one or random starts.
 
 A second whole sign-off run of the ECO configuration on commit 3f932af, on
-the same ECO database, was still running when this record was written. Its
-checks up to LVS had passed, gatesim with 24 of 24 items.
+the same ECO database, with ``--record``::
+
+    SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Gatesim passed all 24 items, and every other figure came out as in the
+first run.
 
 The project's own checks on the ECO revision's final database:
 

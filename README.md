@@ -23,8 +23,7 @@ lanes are not fenced; the pins follow the stripes.
 
 ## Release 1.0
 
-Release 1.0 is tagged v1.0 once the ECO revision's second sign-off run has
-ended. Its figures come from run 12 (run record "Setup
+Release 1.0 is tagged v1.0. Its figures come from run 12 (run record "Setup
 closure and release 1.0"), `make signoff SIGNOFF_ARGS=--record`, which
 builds the base, signs it off, builds the ECO revision from the base's final
 database, signs that off, and runs the project's own checks on both final
@@ -32,20 +31,18 @@ databases.
 
 - The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed`
   (whole sign-off run on commit 88b99c8).
-- The ECO revision is not signed off yet. Its whole sign-off run on commit
-  88b99c8 ended `SIGNOFF FAIL sgm_engine_eco: 29 passed; failed: gatesim`,
-  where one bench run failed its own stimulus condition from an all-ones
-  start, not a check of the design. The testbench was fixed (commit
-  3f932af), and a second whole run on the same ECO database was still
-  running at this commit, with every check up to LVS passed (gatesim 24 of
-  24).
+- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (whole sign-off
+  run on commit 3f932af, on run 12's ECO database). Its first whole run, on
+  commit 88b99c8, had failed gatesim on a testbench stimulus condition from
+  an all-ones start, which commit 3f932af fixed.
 
 Run 12 continued run 11's build folder, which began empty, in a new
 checkout of commit 07d12b9. The stage stamps found synthesis to detailed
 route unchanged in content, so those stages are run 11's, and the timing
 ECO, fill, GDS, the ECO revision and every check were redone. The commits
-after 07d12b9 change the project's own checks, the testbench and the
-documents, not the flow; the base's sign-off run was started again on
+after 07d12b9 change the project's own checks, the sign-off targets, the
+stage stamps, the testbench and the documents, and no input of a flow
+stage; the base's sign-off run was started again on
 88b99c8 once its pending slack row had been removed. No single `make
 signoff` from an empty build folder has yet run through both revisions on
 one commit.
@@ -86,9 +83,8 @@ database. The port trace is `scripts/port_trace.sh` and
 
 ## Status
 
-The base revision is signed off (run 12). The ECO revision meets every
-target in the table, and its sign-off waits for a whole run without the
-testbench fault; every other open item stands in signoff/pending.
+Both revisions are signed off (run 12). Every open item stands in
+signoff/pending or in the list below.
 
 Closed:
 
@@ -99,7 +95,8 @@ Closed:
   the bench check's twelve run in `scripts/eco_bench.sh`.
 - Setup: the timing ECO's rounds after the first now only size cells, so
   their repairs hold once routed. Run 11 had lost 0.515 ns there.
-- The base revision's sign-off (SIGNOFF PASS, run 12) and its own checks.
+- The sign-off of both revisions (SIGNOFF PASS, run 12) and their own
+  checks.
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
   outline and clock tree, and every layout check of its sign-off passed
   (run 12).
