@@ -18,11 +18,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # FLOW STAGES
 # A stage is redone when the content of its inputs changes, not their dates
-# (scripts/stage_stamps.sh).
+# (scripts/stage_stamps.sh). The stages before the target's own run one at a
+# time and each is recorded as it ends, so that a run stopped part-way keeps
+# its finished stages for the next one.
+STAGE_TARGETS = synth floorplan place cts $(RESULTS)/5_2_route.odb route finish
+
 define stage
 	scripts/stage_stamps.sh check $(BUILD) $(VARIANT) $(2)
-	$(ORFS) $(1) || { scripts/stage_stamps.sh record $(BUILD) $(VARIANT); exit 1; }
-	scripts/stage_stamps.sh record $(BUILD) $(VARIANT)
+	for target in $(wordlist 1,$(shell expr $(2) - 1),$(STAGE_TARGETS)) $(1); do \
+		$(ORFS) $$target || { scripts/stage_stamps.sh record $(BUILD) $(VARIANT); exit 1; }; \
+		scripts/stage_stamps.sh record $(BUILD) $(VARIANT) || exit 1; \
+	done
 endef
 
 synth:
