@@ -57,12 +57,18 @@ gds:
 	$(call stage,gds,7)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SDC per mode, and Liberty and SPEF per corner,
-# one session a corner, into build/flow/views/base or build/flow/views/eco.
+# GDS, abstract LEF, netlist, and Liberty and SPEF per corner, one session a
+# corner, then the SDC of each mode with its port budgets' reference pins
+# resolved (flow/handoff_sdc.tcl), into build/flow/views/base or
+# build/flow/views/eco.
 views: final
 	for corner in slow typ fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views/$(VARIANT) || exit 1; \
+	done
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views/$(VARIANT) || exit 1; \
 	done
 
 # REPORTS AND CHECKS
@@ -248,4 +254,8 @@ views-eco: eco
 	for corner in slow typ fast; do \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views/eco || exit 1; \
+	done
+	for mode in func shift; do \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views/eco || exit 1; \
 	done

@@ -143,9 +143,21 @@ Each corner's Liberty is written in a session that loads only that corner,
 so the fast view carries the fast clock-to-output delays. The models are
 written without the SDC's driving cell on the inputs, and they time the
 functional mode only, so ``scan_en``, ``test_mode`` and the unread inputs
-have no arcs. Both SDC files source the sign-off command's ``sdc.tcl``,
-which places the port budgets at the mean clock arrival, so a chip flow
-that reads them needs that file or the equivalent latencies.
+have no arcs.
+
+The project's SDC files take the port budgets against the mean clock
+arrival of the routed block through the sign-off command's ``sdc.tcl``
+(``at_mean_arrival``), which names the register clock pin nearest that mean
+as the budgets' reference pin. The hand-off SDC files are written by
+``flow/handoff_sdc.tcl`` in a session that loads the slow, typical and fast
+corners with the views' SPEF: each ``at_mean_arrival`` is replaced by the
+pin that it chose there, nearest the mean at all three corners, so that the
+files read in any SDC tool without ``sdc.tcl``. Their header names the pins
+and their latencies against the mean at each corner. On run 12's base
+database the pins were within 1 ps of the mean at every corner, and at the
+slow corner the hand-off SDC gave the same worst setup and hold slack as
+the project's SDC and port-path slacks within 0.0001 ns (five ports
+compared in one session each).
 
 Differences between the revisions
 =================================

@@ -41,7 +41,5 @@ write_timing_model -scene $view_corner -library_name sgm_engine_$view_corner $vi
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/sgm_engine.lef
     write_verilog $views/sgm_engine.v
-    file copy -force $::env(CONSTRAINTS_DIR)/sgm_engine_func.sdc $views/sgm_engine_func.sdc
-    file copy -force $::env(CONSTRAINTS_DIR)/sgm_engine_shift.sdc $views/sgm_engine_shift.sdc
     file copy -force $::env(RESULTS_DIR)/6_final.gds $views/sgm_engine.gds
 }

@@ -103,7 +103,12 @@ Closed:
 - Hand-off views: `make views` and `make views-eco` built GDS, abstract
   LEF, netlist, SDC per mode, and Liberty and SPEF for the slow, typical and
   fast corners of both revisions on run 12 (the two LEFs are identical, and
-  each Liberty orders its arcs slow, typical, fast).
+  each Liberty orders its arcs slow, typical, fast). The hand-off SDC files
+  now stand alone: `flow/handoff_sdc.tcl` replaces each `at_mean_arrival`
+  of the sign-off command's `sdc.tcl` by the reference pin that it chose
+  with all three corners loaded. On run 12's base database the hand-off SDC
+  gave the same slow-corner setup and hold slack as the project's SDC, and
+  port-path slacks within 0.0001 ns.
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
@@ -133,8 +138,6 @@ Open:
   per tied pin (0.095 mm2). Neither was changed.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
-- The hand-off SDC files source the sign-off command's `sdc.tcl` for the
-  port budgets.
 - The flow and sign-off read the platform copy of the standard-cell
   Liberty. The kit's later copy reads the decision margin 0.09 ns lower and
   setup elsewhere 0.24 ns lower on run 10.
