@@ -1,3 +1,4 @@
+import collections
 import os
 import re
 import sys
@@ -333,9 +334,21 @@ for label, box, owners in channels:
                 leaving.add(net.getName())
     tracks = free_tracks("Metal3", box[1], box[3]) + free_tracks("Metal5", box[1], box[3])
     share = len(leaving) / tracks if tracks else 1.0
+    # The nets by the signal ahead of their buffers: a signal whose buffer
+    # tree has branches on both sides crosses more than once. A tie cell on
+    # the outside brings a net in for a single pin.
+    crossings = collections.Counter(root(block.findNet(name)).getName() for name in leaving)
+    repeated = sorted(((count, name) for name, count in crossings.items() if count > 1), reverse=True)
+    ties = sum(1 for name in leaving
+               if any(iterm.getInst().getMaster().getName().startswith("sg13g2_tie")
+                      and iterm.getInst().getName() not in members
+                      for iterm in block.findNet(name).getITerms()))
+    again = ", ".join(f"{name} {count}" for count, name in repeated[:4]) + (", ..." if len(repeated) > 4 else "")
     report(f"mouth {label}", share <= MOUTH_LIMIT,
            f"{len(leaving)} nets through {tracks} Metal3 and Metal5 tracks, {100 * share:.0f}% "
-           f"(limit {100 * MOUTH_LIMIT:.0f}%), {len(members) - len(owners)} cells inside")
+           f"(limit {100 * MOUTH_LIMIT:.0f}%), {len(members) - len(owners)} cells inside; "
+           f"{len(crossings)} signals, {len(repeated)} of them crossing more than once"
+           f"{' (' + again + ')' if repeated else ''}, {ties} from tie cells outside")
 
 # SCAN CHAINS
 scan_enable = block.findBTerm("scan_en").getNet()
