@@ -61,7 +61,7 @@ gds:
 # corner, then the SDC of each mode with its port budgets' reference pins
 # resolved (flow/handoff_sdc.tcl), into build/flow/views/base or
 # build/flow/views/eco.
-views: final
+views: $(RESULTS)/6_final.gds
 	for corner in slow typ fast; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD)/views/$(VARIANT) || exit 1; \
@@ -70,6 +70,12 @@ views: final
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 			HANDOFF_MODE=$$mode VIEWS_DIR=$(BUILD)/views/$(VARIANT) || exit 1; \
 	done
+
+# The flow's gds target merges the GDS again on every call, with new dates
+# in it, so the views take the one that was built and signed off, and make
+# it only when it is missing.
+$(RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory gds
 
 # REPORTS AND CHECKS
 timing-place:
