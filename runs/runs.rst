@@ -27,6 +27,8 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 11     e158c31   detailed route  -0.455       -8.800    -0.028      0           0 router   n/a          09_base_closure
 11     e158c31   sign-off        -0.515       -8.472    +0.074      0           0          53.79%       09_base_closure
 12     e158c31   sign-off        +0.032       0.0       +0.074      0           0          53.79%       10_release
+13     e158c31   sign-off        +0.032       0.0       +0.074      0           0          53.79%       10_release
+14     e158c31   global route    -0.255       -1.626    +0.013      0 [#]_      not run    n/a          11_mouth_trial
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -80,3 +82,16 @@ Run 12 is run 11's build folder in a new checkout of commit 07d12b9, under
 in run 11 and were kept, so its global and detailed route are run 11's. The
 timing ECO, fill, GDS and both revisions' sign-off were redone. Its sign-off
 row is the base's whole ``signoff run`` (SIGNOFF PASS) on commit 88b99c8.
+
+Run 13 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder.
+It began on commit 4b45bcd, was stopped in the timing ECO stage, and went on
+from that stage on commit 84ea190, whose stage inputs have the same content.
+Its sign-off row is the base's whole ``signoff run`` (SIGNOFF PASS), whose
+figures equal run 12's. Run 14 is the mouth trial on branch
+``mouth-trial`` (flow commit 21f4d1f), from the floorplan to global route on
+run 13's synthesized netlist. Its row is the flow's own figure at the end of
+the global-route stage, under the flow SDC.
+
+.. [#] The incremental global route after repair stopped with GRT-0116. The
+   row is the stage run again with congestion allowed, and a fresh global
+   route of its database had no overflow.

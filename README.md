@@ -119,13 +119,20 @@ Closed:
 
 Open:
 
-- Channel mouths: 60 to 67% of the tracks on five mouths against 60%,
-  since the gate copies bring their clock and enable into the channels.
-  Global route had no overflow and detailed route no violation in runs 10,
-  11 and 12. Listed in signoff/pending.
-- Keep-outs at global placement: 176 cells on the wrong side of a channel
-  fence in the CI database, which the fence script moves before detailed
-  placement. Listed in signoff/pending.
+- Channel mouths: 60 to 67% of the tracks on five mouths against 60%.
+  Counted by signal every mouth is within 60%; the scan enable and the
+  clock enter each channel 2 to 8 times through buffers on both sides of
+  the mouth, and the tie cells of `A_BIST_CLK` stand outside. A trial that
+  gives each channel its own enable and clock buffer (run 14, branch
+  `mouth-trial`, run record "Channel mouths: one entry for each signal")
+  brought every mouth to 57 to 58% at global route, but lost 0.19 ns of
+  setup to the deeper tree and stopped with GRT-0116, so it is not merged.
+  Global route had no overflow and detailed route no violation in runs 10
+  to 13. Listed in signoff/pending.
+- Keep-outs at global placement: 181 cells on the wrong side of a channel
+  fence in the CI database (commit d0a4665), which the fence script moves
+  before detailed placement. Run 13's final database has none. Listed in
+  signoff/pending.
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
   row).
