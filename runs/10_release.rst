@@ -185,13 +185,54 @@ ECO margin (decision)       +0.4274 ns           +0.4245 ns
 Run 13
 ------
 
-Run 13 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder,
-started on commit 4b45bcd at the lowest priority beside run 12. Its
-synthesized netlist, placed database and tree database are byte-identical
-to run 11's, and its global route gives the same figures (-0.050 ns setup,
-+0.013 ns hold after repair). It was in detailed routing when this record
-was written, and its build folder keeps the finished stages for the next
-session.
+Run 13 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder, started on commit 4b45bcd at the lowest priority beside run
+12. Synthesis, floorplan, placement, the tree, global and detailed route
+finished (the synthesized netlist, placed database and tree database
+byte-identical to run 11's). The run was stopped in its timing ECO stage
+when the session ended, and every stamp was lost with it, because the flow
+target recorded the stage stamps only when it ended. The stamps of stages 1
+to 5 were then written by ``scripts/stage_stamps.sh record`` from that
+checkout. The Makefile now runs each stage as its own target and records
+its stamp as it ends (commit 84ea190).
+
+The run went on with the same command in a new checkout of commit 84ea190,
+whose stage inputs have the same content as those of 4b45bcd. Stages 1 to 5
+were kept, and the timing ECO, fill, final report, GDS, the ECO revision and
+the sign-off of both revisions with the project's own checks ran in this
+checkout::
+
+    stage_stamps: inputs of stage 6 changed, so it and every later stage are redone
+    [INFO FLW-0971] Before the ECO at slow: setup WNS -0.455 ns, TNS -8.800 ns, hold WNS 0.134 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 2 at slow: setup WNS 0.015 ns, TNS 0.000 ns, hold WNS 0.265 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 2 at fast: setup WNS 2.750 ns, TNS 0.000 ns, hold WNS 0.072 ns, TNS 0.000 ns.
+    SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    [INFO FLW-0818] 41 cells added, 0 moved, 40 removed, 5 antenna diodes added, 17 nets rerouted.
+    SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base's final netlist and DEF are byte-identical to run 12's, and its
+GDS differs only in the date records of its 259 library and cell headers.
+Each of the 90 figures of the base's sign-off report equals run 12's but the
+RTL simulation time. The project's own checks gave run 12's figures too:
+clock insertion 2.545 ns, four-state and scan shift pass, ECO margin
++0.4245 ns and +1.9646 ns, shift power 63.3 mW, utilization 53.79% and the
+same five mouths pending. The ECO revision's netlist and DEF are
+byte-identical to run 12's as well, its GDS differs only in date records,
+and each of the 96 figures of its sign-off report equals that of run 12's
+second ECO run but the RTL simulation time. Its own checks passed with the
+figures of run 12: clock insertion 2.543 ns, four-state and scan shift
+(8 chains) pass, the same five mouths pending, and shift power
+63.3 mW. ``make signoff`` ended with no failed target.
+``runs/signoff.csv``, renewed by ``--record``, came out unchanged.
+
+``make views`` (commit d0a4665) wrote the base's views in 7 minutes. The
+hand-off GDS is the signed-off file byte for byte, since the views no
+longer merge the GDS again. ``make views-eco`` (run with ``-o eco``, since
+the ECO revision had just been built by the same run) wrote the ECO
+revision's views in 11 minutes. Its GDS is its signed-off file byte for byte
+and its LEF is identical to the base's. The hand-off SDC of each revision
+names a register clock pin within 1 ps of the mean arrival at every corner
+(a different ``clk`` pin in each revision).
 
 Checks added in this milestone
 ------------------------------

@@ -12,9 +12,9 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 12, drawn by `flow/picture.py`: the macro column
-on the east edge with its pair channels (cells in the colour of their memory
-unit) and the minima channel, the lanes in blue, green, orange and purple,
+Routed base revision of run 12 (run 13 gave the same layout), drawn by
+`flow/picture.py`: the macro column on the east edge with its pair channels
+(cells in the colour of their memory unit) and the minima channel, the lanes in blue, green, orange and purple,
 the scheduler in red, the register port in black on the west edge and the
 clock tree in pale yellow. Combinational cells that synthesis left with
 serial names take the colour of most of their neighbours. The placer forms a
@@ -23,33 +23,27 @@ lanes are not fenced; the pins follow the stripes.
 
 ## Release 1.0
 
-Release 1.0 is tagged v1.0. Its figures come from run 12 (run record "Setup
-closure and release 1.0"), `make signoff SIGNOFF_ARGS=--record`, which
-builds the base, signs it off, builds the ECO revision from the base's final
-database, signs that off, and runs the project's own checks on both final
-databases.
+Release 1.0 is tagged v1.0 (commit 4e327ab) with the figures of run 12.
+Run 13 (run record "Setup closure and release 1.0") rebuilt both revisions
+from an empty build folder with `make signoff SIGNOFF_ARGS=--record`, signed
+both off again and ran the project's own checks on both final databases.
+Every figure came out as in run 12:
 
 - The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed`
-  (whole sign-off run on commit 88b99c8).
-- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (whole sign-off
-  run on commit 3f932af, on run 12's ECO database). Its first whole run, on
-  commit 88b99c8, had failed gatesim on a testbench stimulus condition from
-  an all-ones start, which commit 3f932af fixed.
+  (run 13, commit 84ea190).
+- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (run 13, commit 84ea190).
 
-Run 12 continued run 11's build folder, which began empty, in a new
-checkout of commit 07d12b9. The stage stamps found synthesis to detailed
-route unchanged in content, so those stages are run 11's, and the timing
-ECO, fill, GDS, the ECO revision and every check were redone. The commits
-after 07d12b9 change the project's own checks, the sign-off targets, the
-stage stamps, the testbench and the documents, and no input of a flow
-stage; the base's sign-off run was started again on
-88b99c8 once its pending slack row had been removed. No single `make
-signoff` from an empty build folder has yet run through both revisions on
-one commit.
+Run 13 began on commit 4b45bcd and was stopped in the timing ECO stage
+when a session ended. It went on from that stage in a new checkout of
+commit 84ea190, whose stage inputs have the same content, so synthesis to
+detailed route ran on 4b45bcd and the timing ECO, fill, GDS, the ECO
+revision and every check on 84ea190. Both revisions' final netlists and
+DEFs are byte-identical to run 12's, and their GDS files differ only in
+their date records.
 
 ## Targets and results
 
-| target | required | base (run 12) | ECO revision (run 12) | state |
+| target | required | base (runs 12 and 13) | ECO revision (runs 12 and 13) | state |
 |---|---|---|---|---|
 | core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.032 ns | +0.020 ns | met |
 | hold at every corner | 50 ps uncertainty, slack >= 0 | +0.074 ns at fast | +0.074 ns at fast | met |
@@ -75,7 +69,8 @@ one commit.
 | planned size | 43,332 cells at four lanes (specification, Size) | 51,202 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | 51,260 | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures of the base come from run 12's sign-off run and runs/signoff.csv;
+Figures come from run 13's sign-off runs and runs/signoff.csv, and equal
+run 12's;
 the clock insertion delay, utilization, mouths, four-state, scan shift,
 margin and shift power come from the project's own checks on the same
 database. The port trace is `scripts/port_trace.sh` and
@@ -83,7 +78,7 @@ database. The port trace is `scripts/port_trace.sh` and
 
 ## Status
 
-Both revisions are signed off (run 12). Every open item stands in
+Both revisions are signed off (runs 12 and 13). Every open item stands in
 signoff/pending or in the list below.
 
 Closed:
@@ -95,26 +90,28 @@ Closed:
   the bench check's twelve run in `scripts/eco_bench.sh`.
 - Setup: the timing ECO's rounds after the first now only size cells, so
   their repairs hold once routed. Run 11 had lost 0.515 ns there.
-- The sign-off of both revisions (SIGNOFF PASS, run 12) and their own
-  checks.
+- The sign-off of both revisions (SIGNOFF PASS, runs 12 and 13) and their
+  own checks.
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
   outline and clock tree, and every layout check of its sign-off passed
-  (run 12).
+  (runs 12 and 13).
 - Hand-off views: `make views` and `make views-eco` built GDS, abstract
   LEF, netlist, SDC per mode, and Liberty and SPEF for the slow, typical and
-  fast corners of both revisions on run 12 (the two LEFs are identical, and
-  each Liberty orders its arcs slow, typical, fast). The hand-off SDC files
-  now stand alone: `flow/handoff_sdc.tcl` replaces each `at_mean_arrival`
-  of the sign-off command's `sdc.tcl` by the reference pin that it chose
-  with all three corners loaded. On run 12's base database the hand-off SDC
-  gave the same slow-corner setup and hold slack as the project's SDC, and
-  port-path slacks within 0.0001 ns.
+  fast corners of both revisions on run 13 (commit d0a4665). Each corner's
+  Liberty is written in a session of its own (`cost_ready` from `clk`,
+  1.25 ns in the fast view against 2.94 ns at slow, smallest load). The hand-off GDS is the signed-off
+  file byte for byte. The hand-off SDC files stand alone:
+  `flow/handoff_sdc.tcl` replaces each `at_mean_arrival` of the sign-off
+  command's `sdc.tcl` by the reference pin that it chose with all three
+  corners loaded. On run 12's base database the hand-off SDC gave the same
+  slow-corner setup and hold slack as the project's SDC, and port-path
+  slacks within 0.0001 ns.
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
   bench runs.
-- CI (`make ci`) passed on commit 3f932af in a fresh clone with an empty
-  HOME, in 23 minutes 58 seconds on a machine shared with two sign-off runs
+- CI (`make ci`) passed on commit d0a4665 in a fresh clone with an empty
+  HOME, in 20 minutes 18 seconds beside the ECO revision's sign-off run
   (15 minutes 34 seconds alone, on c0b8c72).
 
 Open:
