@@ -109,15 +109,16 @@ the 3% budget is what the block leaves.
 mode    power at typical                 source
 ======  ===============================  ===================================
 func    271.0 mW, of which 129.7 mW in   sign-off power with the workload
-        the clock tree                   run's activity, run 12 (both
-                                         revisions)
+        the clock tree                   run's activity, runs 12 and 13
+                                         (both revisions)
 shift   63.3 mW, of which 26.1 mW in     ``scripts/shift_power.sh``: every
         the clock tree                   chain shifting a random pattern at
-                                         25 MHz, run 12 (base)
+                                         25 MHz, runs 12 and 13 (both
+                                         revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.23% on VDD and 0.17% on VSS (run 12, sign-off ir with
-these feed points).
+The static drop is 0.23% on VDD and 0.17% on VSS (runs 12 and 13, sign-off
+ir with these feed points).
 
 Hand-off views
 ==============
