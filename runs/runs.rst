@@ -29,6 +29,9 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 12     e158c31   sign-off        +0.032       0.0       +0.074      0           0          53.79%       10_release
 13     e158c31   sign-off        +0.032       0.0       +0.074      0           0          53.79%       10_release
 14     e158c31   global route    -0.255       -1.626    +0.013      0 [#]_      not run    n/a          11_mouth_trial
+15     e158c31   global route    -0.193       -2.812    -0.105      0           not run    n/a          12_mouth_candidate
+15     e158c31   detailed route  -0.569       -17.716   -0.086      0           0 router   n/a          12_mouth_candidate
+15     e158c31   sign-off        +0.0001      0.0       +0.039      0           0          53.89%       12_mouth_candidate
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -91,6 +94,13 @@ figures equal run 12's. Run 14 is the mouth trial on branch
 ``mouth-trial`` (flow commit 21f4d1f), from the floorplan to global route on
 run 13's synthesized netlist. Its row is the flow's own figure at the end of
 the global-route stage, under the flow SDC.
+
+Run 15 is ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder
+on branch ``mouth-fix`` (commit dc634aa), the mouth candidate. Its
+global-route row is the flow's own figure at the end of the stage (flow
+SDC), and its detailed-route row the timing ECO's figure before repair on
+wires extracted as sign-off extracts them (setup at slow, hold at fast).
+Its sign-off row is the base's whole ``signoff run`` (SIGNOFF PASS).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -110,9 +110,10 @@ Closed:
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
   bench runs.
-- CI (`make ci`) passed on commit d0a4665 in a fresh clone with an empty
-  HOME, in 20 minutes 18 seconds beside the ECO revision's sign-off run
-  (15 minutes 34 seconds alone, on c0b8c72).
+- CI (`make ci`) passed on commit fb347ce in a fresh clone with an empty
+  HOME on a newly set-up machine, in 17 minutes 22 seconds beside run 15's
+  synthesis and placement, and on that commit with branch `mouth-fix`
+  merged into it in 14 minutes 50 seconds (the merge is not on main).
 
 Open:
 
@@ -124,8 +125,17 @@ Open:
   `mouth-trial`, run record "Channel mouths: one entry for each signal")
   brought every mouth to 57 to 58% at global route, but lost 0.19 ns of
   setup to the deeper tree and stopped with GRT-0116, so it is not merged.
+  A fifth attempt, the trial without the channel clock buffer (run 15,
+  branch `mouth-fix`, run record "Channel mouths: the candidate without the
+  channel clock buffer"), ran the whole flow: six mouths are within 60% on
+  its final database and the minima mouth reads 61% (80 nets where 60%
+  allows 79), since the clock still enters it on 4 tree nets. The base's
+  sign-off of run 15 gave `SIGNOFF PASS sgm_engine: 29 passed`, with
+  setup at +0.0001 ns against main's +0.032 ns and hold at +0.039 ns. With
+  the minima mouth over, the thinner margin, and the ECO revision's
+  sign-off on it not ended when this was written, the branch is not merged.
   Global route had no overflow and detailed route no violation in runs 10
-  to 13. Listed in signoff/pending.
+  to 13 and 15. Listed in signoff/pending.
 - Keep-outs at global placement: 181 cells on the wrong side of a channel
   fence in the CI database (commit d0a4665), which the fence script moves
   before detailed placement. Run 13's final database has none. Listed in
