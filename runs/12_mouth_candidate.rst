@@ -147,8 +147,13 @@ setup to a margin of zero, and stopped there; an ``sg13g2_o21ai_1`` that
 drives 53.6 fF with a 0.83 ns slew is left on the path. The margin is
 thinner than on main, and is listed with the candidate.
 
-The ECO revision was built from that database, and its sign-off had not
-ended when this record was written. The candidate is not merged: the
+The ECO revision was built from that database by ``make eco``: 41 cells
+added, 0 moved, 40 removed, 3 antenna diodes, 17 nets rerouted, and no
+routing or antenna violation after one round of repair, as in run 13. Under
+the flow constraints four endpoints read down to -0.085 ns after it, all
+of them decision flops (``u_scheduler.g_decision[0].ready`` and three
+more), which those constraints close at 7.2 ns and sign-off at 7.5 ns. Its
+sign-off had not ended when this record was written. The candidate is not merged: the
 minima mouth is still over, the setup margin fell from +0.032 to
 +0.0001 ns, and the ECO revision is not signed off on it. Main keeps the
 flow of runs 12 and 13, whose figures the README gives. The next step is the clock's entry into the minima channel, the one
