@@ -142,9 +142,9 @@ Open:
   signoff/pending.
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
-  row). Tried again on signoff 1.6d at commit 722eba1 with all seventeen
-  runs in the design file: the design check still stops at twelve, while
-  the bench check passes all seventeen.
+  row). Tried again on signoff 1.6d at commits 722eba1 and fbfa2df with
+  all seventeen runs in the design file: the design check still stops at
+  twelve, while the bench check passes all seventeen.
 - Setup at slow has +0.032 ns on the enables of the vertical queue's gate
   copies, reached through fanout buffers of `sg13g2_buf_1` with slews over
   1 ns. The margin is thin and would move with any change near those nets.
