@@ -83,7 +83,8 @@ foreach channel $channels {
     set members [dict create]
     foreach macro $facing {
         foreach iterm [$macro getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL"} {
+            # A_BIST_CLK is typed as a clock pin, and its tie belongs here too.
+            if {[$iterm getSigType] in {POWER GROUND}} {
                 continue
             }
             foreach tie [tie_of $iterm] {

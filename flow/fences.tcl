@@ -33,8 +33,11 @@ foreach group [$block getGroups] {
 #
 # A buffer up to 100 um west of the column that feeds nothing but one channel
 # joins it too, since a write-data bit that repair split in front of the
-# mouth crossed it twice. A buffer in a fence that feeds two channels leaves
-# it, because its net would have to cross the macros between them.
+# mouth crossed it twice. A buffer in the column that also feeds cells
+# outside moves west instead, because inside the fence both its input and
+# its output would cross the mouth. A dummy load of the clock tree goes with
+# the buffer that drives it. A buffer in a fence that feeds two channels
+# leaves it, because its net would have to cross the macros between them.
 proc nearest_fence {y fences} {
     set nearest ""
     set distance ""
@@ -56,7 +59,7 @@ proc channel_loads {inst joining fences column_x} {
             continue
         }
         foreach load [[$iterm getNet] getITerms] {
-            if {![$load isInputSignal]} {
+            if {![$load isInputSignal] || [dummy_load [$load getInst]]} {
                 continue
             }
             set next [$load getInst]
@@ -76,9 +79,41 @@ proc channel_loads {inst joining fences column_x} {
     return [list [dict keys $channels] $outside]
 }
 
+proc driver_channel {inst joining} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[$driver getGroup] ne "NULL"} {
+            return [list [[$driver getGroup] getName]]
+        }
+        if {[dict exists $joining [$driver getName]]} {
+            return [list [dict get $joining [$driver getName]]]
+        }
+    }
+    return {}
+}
+
 proc buffer_like {inst} {
     set master [[$inst getMaster] getName]
     return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc dummy_load {inst} {
+    if {![buffer_like $inst]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
 }
 
 set mouth [expr {$column_x - round(10 * $dbu)}]
@@ -138,7 +173,10 @@ while {$changed} {
             continue
         }
         lassign [channel_loads $inst $joining $fences $column_x] channels outside
-        if {[llength $channels] == 1 && ($in_column || $outside == 0)} {
+        if {![llength $channels] && !$outside} {
+            set channels [driver_channel $inst $joining]
+        }
+        if {[llength $channels] == 1 && $outside == 0} {
             dict set joining [$inst getName] [lindex $channels 0]
             set changed 1
         }

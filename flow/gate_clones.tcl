@@ -5,7 +5,8 @@
 # every copy drives at most 8 registers, the fanout limit of the kit's
 # Liberty, and each copy stands among its own registers. The copies share
 # the clock, enable and test enable of the original. A copy whose registers
-# all belong to one channel fence joins that fence when it is restored.
+# all belong to one channel fence joins that fence when it is restored, and
+# takes its test enable from the channel's own scan-enable net.
 set block [ord::get_db_block]
 set gate_limit 8
 
@@ -131,6 +132,11 @@ foreach gate $gates {
         set fences [lsort -unique $fences]
         if {[llength $fences] == 1} {
             join_fence [lindex $fences 0] [$copy getName]
+            set channel_enable [$block findNet "[lindex $fences 0]_scan_enable"]
+            if {$channel_enable ne "NULL"} {
+                [$copy findITerm SCE] disconnect
+                [$copy findITerm SCE] connect $channel_enable
+            }
         } else {
             join_fence "" [$copy getName]
         }

@@ -303,8 +303,33 @@ proc input_buffer_output {net} {
     return ""
 }
 
-# STITCHING
+# CHANNEL SCAN ENABLES
+# Each channel fence gets a scan-enable buffer of its own at its mouth, which
+# drives every scan flop of the fence. Repair then builds the enable tree of
+# the channel inside it, and scan_en crosses the mouth once. Fed from the
+# global tree, the channel flops drew scan_en in through the mouth 2 to 8
+# times.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_master [[ord::get_db] findMaster sg13g2_buf_4]
+set channel_enables [dict create]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set name [$group getName]
+    set buffer [odb::dbInst_create $block $enable_master ${name}_scan_buffer]
+    set net [odb::dbNet_create $block ${name}_scan_enable]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    dict set channel_enables $name $net
+}
+
+# STITCHING
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
@@ -323,7 +348,12 @@ foreach chain $chains {
     }
     set previous $buffered
     foreach inst $chain {
-        [$inst findITerm SCE] connect $scan_enable
+        set group [$inst getGroup]
+        if {$group eq "NULL"} {
+            [$inst findITerm SCE] connect $scan_enable
+        } else {
+            [$inst findITerm SCE] connect [dict get $channel_enables [$group getName]]
+        }
         [$inst findITerm SCD] connect $previous
         set previous [[$inst findITerm Q] getNet]
     }
