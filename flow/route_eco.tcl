@@ -9,6 +9,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # flow's hold margin of 0.1 ns is repeated here.
 set hold_margin 0.1
 
+# Setup is repaired to a margin. Repaired to zero in run 15, the worst path
+# ended at +0.0001 ns at sign-off, after round 1 had lost 0.08 ns to its own
+# reroute. A round follows while the slow corner's worst setup slack is
+# under half the margin.
+set setup_margin 0.05
+
 # PARASITICS
 # extract_parasitics rewrites the wires it reads and drops the router's
 # patches, and the fill step writes this database afterwards. Extraction
@@ -132,10 +138,151 @@ proc upsize_overloaded {{checks -max_capacitance}} {
     utl::info FLW 983 "$upsized drivers over their [join [string map {-max_ {}} $checks] { or }] limit upsized."
 }
 
+# FENCE RULES FOR NEW CELLS
+# The procedures of the fence script (flow/fences.tcl) are read from it
+# without its top-level commands, so that the ECO's new cells follow the same
+# rules as those of the earlier stages.
+proc load_fence_procs {} {
+    set file [open $::env(FLOW_SCRIPTS)/fences.tcl]
+    set text [read $file]
+    close $file
+    set command ""
+    set loaded {}
+    foreach line [split $text \n] {
+        append command $line \n
+        if {[info complete $command]} {
+            if {[regexp {^\s*proc\s+(\S+)} $command -> name]} {
+                uplevel #0 $command
+                lappend loaded $name
+            }
+            set command ""
+        }
+    }
+    foreach name {nearest_fence channel_loads driver_channel buffer_like dummy_load} {
+        if {$name ni $loaded} {
+            utl::error FLW 986 "The fence script has no procedure $name."
+        }
+    }
+}
+load_fence_procs
+
+# The fences come back for the legalization of a round with the cells'
+# placement status as it stands, so that held cells stay locked.
+proc restore_fences_held {} {
+    set block [ord::get_db_block]
+    foreach fence $::channel_fences {
+        lassign $fence name type box members
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach member $members {
+            set inst [$block findInst $member]
+            if {$inst ne "NULL"} {
+                $group addInst $inst
+            }
+        }
+    }
+}
+
+# A new cell near the macro column either joins one channel's fence or moves
+# west of the column, so that no net enters a mouth more often than it must:
+# - A buffer or delay cell in the column joins a channel when its driver and
+#   its loads there are in that channel only, and when its loads outside the
+#   column are fed from inside the channel (a repeater on a channel
+#   register's output crosses the mouth once, wherever it stands).
+# - A buffer or delay cell up to 100 um west of the column joins a channel
+#   when its driver and every load are in that channel, whose net would
+#   otherwise leave the mouth and enter it again.
+# - A diode in the column joins the nearest channel, and any other new cell
+#   in the column moves west of it.
+# In run 15 a hold delay cell between two registers of the minima channel
+# was legalized in the next pair channel, 130 um away, and its net crossed
+# both mouths twice; another, fed from outside for a load in one pair
+# channel, stood in the pair channel above it.
+proc join_new_cells {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set column_x [[$block getCoreArea] xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set column_x [expr {min($column_x, [[$inst getBBox] xMin])}]
+        }
+    }
+    set fences {}
+    foreach group [$block getGroups] {
+        if {[$group getRegion] ne "NULL"} {
+            lappend fences $group [lindex [[$group getRegion] getBoundaries] 0]
+        }
+    }
+    set mouth [expr {$column_x - round(10 * $dbu)}]
+    set reach [expr {$column_x - round(100 * $dbu)}]
+    set slot [expr {round(6 * $dbu)}]
+    set cells {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getGroup] eq "NULL" && [lindex [$inst getLocation] 0] >= $reach} {
+            lappend cells $inst
+        }
+    }
+    set joining [dict create]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $cells {
+            if {[dict exists $joining [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set in_column [expr {$x >= $column_x}]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                if {$in_column} {
+                    dict set joining [$inst getName] [[nearest_fence $y $fences] getName]
+                    set changed 1
+                }
+                continue
+            }
+            if {![buffer_like $inst]} {
+                continue
+            }
+            lassign [channel_loads $inst $joining $fences $column_x] channels outside
+            set source [driver_channel $inst $joining]
+            set both [lsort -unique [concat $channels $source]]
+            if {[llength $both] != 1} {
+                continue
+            }
+            if {$in_column ? ($outside == 0 || [llength $source] == 1)
+                    : ($outside == 0 && [llength $source] == 1 && [llength $channels] == 1)} {
+                dict set joining [$inst getName] [lindex $both 0]
+                set changed 1
+            }
+        }
+    }
+    set joined 0
+    set moved 0
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        if {![dict exists $joining [$inst getName]]} {
+            if {$x >= $column_x} {
+                $inst setLocation [expr {$mouth - [[$inst getMaster] getWidth] - ($moved % 16) * $slot}] $y
+                incr moved
+            }
+            continue
+        }
+        set group [$block findGroup [dict get $joining [$inst getName]]]
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation [expr {max($x, $column_x)}] $inside_y
+        $group addInst $inst
+        incr joined
+    }
+    utl::info FLW 985 "[llength $cells] new cells near the macro column: $joined joined channel fences, $moved left the column."
+}
+
 # ECO ROUND
 # Cells already placed stay where they are, and only the nets that the round
 # changes are routed again. Returns the number of nets routed.
-proc eco_round {round hold_margin} {
+proc eco_round {round hold_margin setup_margin} {
     # HOLD PLACED CELLS
     set block [ord::get_db_block]
     set held [dict create]
@@ -190,7 +337,7 @@ proc eco_round {round hold_margin} {
     # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
     # and in the first round cloning and load splits. Hold is repaired to the
     # margin once any endpoint fails.
-    repair_timing -setup -sequence $sequence -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $setup_margin -sequence $sequence -repair_tns 100 -verbose
     if {[sta::endpoint_violation_count min]} {
         repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
     }
@@ -249,6 +396,14 @@ proc eco_round {round hold_margin} {
     }
     utl::info FLW 975 "[dict size $changed] cells added or resized, $removed removed."
 
+    set new_cells {}
+    dict for {name flag} $changed {
+        if {![dict exists $held $name]} {
+            lappend new_cells $name
+        }
+    }
+    restore_fences_held
+    join_new_cells $new_cells
     if {[dict size $changed] || $removed} {
         if {[catch {detailed_placement} error]} {
             utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
@@ -262,6 +417,7 @@ proc eco_round {round hold_margin} {
         }
     }
     check_placement -verbose
+    source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 
     # GLOBAL ROUTE
     # The resizer has already taken the wires off the nets it changed. Nets whose
@@ -342,8 +498,9 @@ report_closure "Before the ECO"
 
 # CHANNEL FENCES
 # New cells at the macro inputs cannot be legalized inside a fence they do
-# not belong to (DPL-0036), so the fences stay lifted until the routes are
-# done.
+# not belong to (DPL-0036), so the fences stay lifted for the repairs and
+# the routes. They come back for each round's legalization, where the new
+# cells that serve one channel have joined its fence (join_new_cells).
 source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 
 # ROUNDS
@@ -356,11 +513,12 @@ source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 # left by a reroute gets a round too.
 set changed 0
 foreach round {1 2 3} {
-    if {$round > 1 && ![sta::endpoint_violation_count max] && ![sta::endpoint_violation_count min]
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    if {$round > 1 && $setup_slack >= $setup_margin / 2 && ![sta::endpoint_violation_count min]
             && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
         break
     }
-    if {![eco_round $round $hold_margin]} {
+    if {![eco_round $round $hold_margin $setup_margin]} {
         break
     }
     set changed 1
