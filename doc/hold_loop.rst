@@ -207,3 +207,17 @@ Layout ECO and sign-off (run 12):
   pass on the patched RTL and on its gate-level netlists; the sign-off run
   of the ECO configuration is in the run record "Setup closure and release
   1.0".
+
+Layout ECO and sign-off again (run 16, after the channel-mouth fix of the
+flow):
+
+- The layout ECO on run 16's base database removed 40 cells and added 41,
+  moved none, added 3 antenna diodes and rerouted 17 nets, with no routing
+  or antenna violation left.
+- On the sign-off extraction at slow the base's decision flops kept
+  +0.4396 ns. In the ECO revision the ready flops keep +0.200 ns
+  (``g_decision[0].ready``), ``cost_ready`` +0.269 ns and the path from
+  ``sum_credit[0]`` to ``cost_ready`` +1.855 ns (``scripts/eco_margin.tcl
+  -limit 0`` on the ECO's sign-off folder). The worst setup path of the ECO
+  revision is the base's, at +0.047 ns, and its sign-off passed (run record
+  "Channel mouths: the timing ECO's new cells in their channels").

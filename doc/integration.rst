@@ -86,12 +86,12 @@ not survive a scan shift.
 =========  ===========  ===========  ============================
 chain      clock        length       ports
 =========  ===========  ===========  ============================
-0 to 6     ``clk``      1,655-1,668  ``scan_in[k]``, ``scan_out[k]``
+0 to 6     ``clk``      1,658-1,670  ``scan_in[k]``, ``scan_out[k]``
 7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of the placed database, which the flow stitches by
-location, so they can move by a few flops between runs. Each chain ends on a
+The lengths are those of run 16's placed database, which the flow stitches
+by location, so they can move by a few flops between runs. Each chain ends on a
 flop with a reset, and every scan port has its own buffer beside the pin.
 The flow reports the chains in ``scan_chains.rpt`` of the placement stage.
 
@@ -108,17 +108,16 @@ the 3% budget is what the block leaves.
 ======  ===============================  ===================================
 mode    power at typical                 source
 ======  ===============================  ===================================
-func    271.0 mW, of which 129.7 mW in   sign-off power with the workload
-        the clock tree                   run's activity, runs 12 and 13
-                                         (both revisions)
-shift   63.3 mW, of which 26.1 mW in     ``scripts/shift_power.sh``: every
-        the clock tree                   chain shifting a random pattern at
-                                         25 MHz, runs 12 and 13 (both
+func    272.8 mW, of which 130.9 mW in   sign-off power with the workload
+        the clock tree                   run's activity, run 16 (both
                                          revisions)
+shift   63.7 mW, of which 26.2 mW in     ``scripts/shift_power.sh``: every
+        the clock tree                   chain shifting a random pattern at
+                                         25 MHz, run 16 (both revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.23% on VDD and 0.17% on VSS (runs 12 and 13, sign-off
-ir with these feed points).
+The static drop is 0.22% on VDD and 0.16% on VSS (run 16, both revisions,
+sign-off ir with these feed points).
 
 Hand-off views
 ==============

@@ -160,3 +160,9 @@ flow of runs 12 and 13, whose figures the README gives. The next step is the clo
 mouth left over: a clock entry of its own for that channel alone, judged at
 the tree and global route against the 0.19 ns that run 14 lost when every
 channel had one.
+
+Run 16 (run record "Channel mouths: the timing ECO's new cells in their
+channels") traced the minima mouth's last net to the timing ECO stage's
+legalization rather than to the clock, fixed that stage, and brought every
+mouth within 60% with both revisions signed off; the branch is merged with
+it.

@@ -32,6 +32,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 15     e158c31   global route    -0.193       -2.812    -0.105      0           not run    n/a          12_mouth_candidate
 15     e158c31   detailed route  -0.569       -17.716   -0.086      0           0 router   n/a          12_mouth_candidate
 15     e158c31   sign-off        +0.0001      0.0       +0.039      0           0          53.89%       12_mouth_candidate
+16     e158c31   sign-off        +0.047       0.0       +0.039      0           0          53.89%       13_mouth_closed
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -101,6 +102,13 @@ global-route row is the flow's own figure at the end of the stage (flow
 SDC), and its detailed-route row the timing ECO's figure before repair on
 wires extracted as sign-off extracts them (setup at slow, hold at fast).
 Its sign-off row is the base's whole ``signoff run`` (SIGNOFF PASS).
+
+Run 16 is run 15's build folder, copied, in the worktree of branch
+``mouth-fix`` at commit 3926412, under ``make signoff SIGNOFF_ARGS=--record``.
+Stages 1 to 5 had the same inputs as in run 15 and were kept; the timing
+ECO, fill, GDS, the ECO revision and both revisions' sign-off were redone.
+Its sign-off row is the base's whole ``signoff run`` (SIGNOFF PASS); the
+ECO revision passed too.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -12,7 +12,8 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 12 (run 13 gave the same layout), drawn by
+Routed base revision of run 16 (the ECO revision's layout differs from it
+in 41 cells), drawn by
 `flow/picture.py`: the macro column on the east edge with its pair channels
 (cells in the colour of their memory unit) and the minima channel, the lanes in blue, green, orange and purple,
 the scheduler in red, the register port in black on the west edge and the
@@ -21,64 +22,71 @@ serial names take the colour of most of their neighbours. The placer forms a
 block for each lane rather than the plan's north-to-south stripes, since the
 lanes are not fenced; the pins follow the stripes.
 
-## Release 1.0
+## Release 1.0 and the current state
 
-Release 1.0 is tagged v1.0 (commit 4e327ab) with the figures of run 12.
-Run 13 (run record "Setup closure and release 1.0") rebuilt both revisions
-from an empty build folder with `make signoff SIGNOFF_ARGS=--record`, signed
-both off again and ran the project's own checks on both final databases.
-Every figure came out as in run 12:
+Release 1.0 is tagged v1.0 (commit 4e327ab) with the figures of runs 12 and
+13 (run record "Setup closure and release 1.0"): both revisions signed
+off, rebuilt from an empty build folder in run 13 with byte-identical
+netlists and DEFs, and five channel mouths over 60% as its one open target.
 
-- The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed`
-  (run 13, commit 84ea190).
-- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (run 13, commit 84ea190).
+Main has since merged branch `mouth-fix` (run records "Channel mouths: the
+candidate without the channel clock buffer" and "Channel mouths: the
+timing ECO's new cells in their channels"). The figures below come from
+run 16, on commit 3926412 of that branch, whose flow, scripts and
+configuration main carries unchanged:
 
-Run 13 began on commit 4b45bcd and was stopped in the timing ECO stage
-when a session ended. It went on from that stage in a new checkout of
-commit 84ea190, whose stage inputs have the same content, so synthesis to
-detailed route ran on 4b45bcd and the timing ECO, fill, GDS, the ECO
-revision and every check on 84ea190. Both revisions' final netlists and
-DEFs are byte-identical to run 12's, and their GDS files differ only in
-their date records.
+- The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (run 16).
+- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (run 16).
+- Every channel mouth is within 60% (58 to 59%) on both final databases,
+  so every target of the requirements is met.
+
+Run 16 is not a run from an empty build folder. It kept synthesis to
+detailed route from run 15, which ran from an empty build folder on commit
+dc634aa with the same stage inputs, and redid the timing ECO, fill, GDS,
+the ECO revision and both sign-offs. No release is tagged on main's
+current state until `make signoff` from an empty build folder has rebuilt
+it.
 
 ## Targets and results
 
-| target | required | base (runs 12 and 13) | ECO revision (runs 12 and 13) | state |
+| target | required | base (run 16) | ECO revision (run 16) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.032 ns | +0.020 ns | met |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.074 ns at fast | +0.074 ns at fast | met |
-| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions pass; port skew 0.099 ns | pass; port skew 0.104 ns | met |
-| clock pins | slew at most 150 ps at typical | 46.2 ps | 46.2 ps | met |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.047 ns | +0.047 ns | met |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.039 ns at fast | +0.039 ns at fast | met |
+| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions pass; port skew 0.131 ns | pass; port skew 0.131 ns | met |
+| clock pins | slew at most 150 ps at typical | 40.7 ps | 40.7 ps | met |
 | electrical limits | Liberty's and the SDC's | every limit met | every limit met | met |
-| clock insertion delay | at most 3.0 ns over every sink | 2.545 ns (flow SPEF) | 2.543 ns | met |
+| clock insertion delay | at most 3.0 ns over every sink | 2.604 ns (flow SPEF) | 2.604 ns | met |
 | DRC | clean, no waiver | clean with the kit's deck | clean | met |
 | LVS | clean | pass | pass | met |
-| static IR drop per rail | 3% | 0.23% | 0.23% | met |
-| power, functional mode | reported | 271.0 mW at typical, 129.7 mW of it in the clock tree | 271.0 mW, 129.7 mW in the clock tree | reported |
-| power, scan shift mode | reported | 63.3 mW at typical, 26.1 mW of it in the clock tree (`scripts/shift_power.sh`) | 63.3 mW, 26.1 mW in the clock tree | reported |
+| static IR drop per rail | 3% | 0.22% | 0.22% | met |
+| power, functional mode | reported | 272.8 mW at typical, 130.9 mW of it in the clock tree | 272.8 mW, 130.9 mW in the clock tree | reported |
+| power, scan shift mode | reported | 63.7 mW at typical, 26.2 mW of it in the clock tree (`scripts/shift_power.sh`) | 63.7 mW, 26.2 mW in the clock tree | reported |
 | global and detailed route | no overflow, no violation | 0 overflow, 0 violations | 0 violations after the ECO route | met |
 | four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
 | scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
-| hold-decision margin for the ECO | at least 0.3 ns in the base | +0.4245 ns (`scripts/eco_margin.tcl`) | not required | met |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | +0.4396 ns (`scripts/eco_margin.tcl`) | not required | met |
 | cells added or moved by the ECO | at most 250 | not applicable | 41 added, 0 moved (40 removed) | met |
-| starting utilization | 53% plus or minus 1 | 53.79% final | 53.79% | met |
-| channel mouths | at most 60% of the tracks | 60 to 67% on five mouths | the same five | open |
+| starting utilization | 53% plus or minus 1 | 53.89% final | 53.89% | met |
+| channel mouths | at most 60% of the tracks | 58 to 59% on all seven | the same | met |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
 | planned size | 43,332 cells at four lanes (specification, Size) | 51,202 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | 51,260 | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 13's sign-off runs and runs/signoff.csv, and equal
-run 12's;
-the clock insertion delay, utilization, mouths, four-state, scan shift,
+Figures come from run 16's sign-off runs and runs/signoff.csv (run record
+"Channel mouths: the timing ECO's new cells in their channels"); the
+synthesized sizes and the bench figures equal those of runs 12 and 13. The
+clock insertion delay, utilization, mouths, four-state, scan shift,
 margin and shift power come from the project's own checks on the same
 database. The port trace is `scripts/port_trace.sh` and
 `eco/port_trace_pins_low.sh` on the RTL.
 
 ## Status
 
-Both revisions are signed off (runs 12 and 13). Every open item stands in
+Both revisions are signed off (run 16, and for release 1.0 runs 12 and
+13), and every target of the requirements is met. Every open item stands in
 signoff/pending or in the list below.
 
 Closed:
@@ -88,19 +96,25 @@ Closed:
   and bank schedule model, RTL of every unit, and the testbench with 12
   bench runs for each revision. The ECO revision's five base runs beyond
   the bench check's twelve run in `scripts/eco_bench.sh`.
-- Setup: the timing ECO's rounds after the first now only size cells, so
-  their repairs hold once routed. Run 11 had lost 0.515 ns there.
-- The sign-off of both revisions (SIGNOFF PASS, runs 12 and 13) and their
-  own checks.
+- Setup: the timing ECO's rounds after the first only size cells, so
+  their repairs hold once routed (run 11 had lost 0.515 ns there), and it
+  repairs to a margin of 0.05 ns (+0.047 ns at sign-off in run 16, against
+  +0.032 ns in release 1.0).
+- Channel mouths: all seven within 60% (58 to 59%) on both revisions' final
+  databases (run 16). Each channel has its own scan-enable buffer and the
+  ties of its macros inside, each signal enters a channel once, and the
+  timing ECO's new cells join the channel that they serve.
+- The sign-off of both revisions (SIGNOFF PASS, run 16) and their own
+  checks.
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
   outline and clock tree, and every layout check of its sign-off passed
-  (runs 12 and 13).
+  (run 16).
 - Hand-off views: `make views` and `make views-eco` built GDS, abstract
   LEF, netlist, SDC per mode, and Liberty and SPEF for the slow, typical and
-  fast corners of both revisions on run 13 (commit d0a4665). Each corner's
+  fast corners of both revisions on run 16 (commit 3926412). Each corner's
   Liberty is written in a session of its own (`cost_ready` from `clk`,
-  1.25 ns in the fast view against 2.94 ns at slow, smallest load). The hand-off GDS is the signed-off
-  file byte for byte. The hand-off SDC files stand alone:
+  1.33 ns in the fast view against 3.13 ns at slow, smallest load). The
+  hand-off GDS is the signed-off file byte for byte (compared on run 16). The hand-off SDC files stand alone:
   `flow/handoff_sdc.tcl` replaces each `at_mean_arrival` of the sign-off
   command's `sdc.tcl` by the reference pin that it chose with all three
   corners loaded. On run 12's base database the hand-off SDC gave the same
@@ -117,25 +131,6 @@ Closed:
 
 Open:
 
-- Channel mouths: 60 to 67% of the tracks on five mouths against 60%.
-  Counted by signal every mouth is within 60%; the scan enable and the
-  clock enter each channel 2 to 8 times through buffers on both sides of
-  the mouth, and the tie cells of `A_BIST_CLK` stand outside. A trial that
-  gives each channel its own enable and clock buffer (run 14, branch
-  `mouth-trial`, run record "Channel mouths: one entry for each signal")
-  brought every mouth to 57 to 58% at global route, but lost 0.19 ns of
-  setup to the deeper tree and stopped with GRT-0116, so it is not merged.
-  A fifth attempt, the trial without the channel clock buffer (run 15,
-  branch `mouth-fix`, run record "Channel mouths: the candidate without the
-  channel clock buffer"), ran the whole flow: six mouths are within 60% on
-  its final database and the minima mouth reads 61% (80 nets where 60%
-  allows 79), since the clock still enters it on 4 tree nets. The base's
-  sign-off of run 15 gave `SIGNOFF PASS sgm_engine: 29 passed`, with
-  setup at +0.0001 ns against main's +0.032 ns and hold at +0.039 ns. With
-  the minima mouth over, the thinner margin, and the ECO revision's
-  sign-off on it not ended when this was written, the branch is not merged.
-  Global route had no overflow and detailed route no violation in runs 10
-  to 13 and 15. Listed in signoff/pending.
 - Keep-outs at global placement: 181 cells on the wrong side of a channel
   fence in the CI database (commit d0a4665), which the fence script moves
   before detailed placement. Run 13's final database has none. Listed in
@@ -145,9 +140,16 @@ Open:
   row). Tried again on signoff 1.6d at commits 722eba1 and fbfa2df with
   all seventeen runs in the design file: the design check still stops at
   twelve, while the bench check passes all seventeen.
-- Setup at slow has +0.032 ns on the enables of the vertical queue's gate
-  copies, reached through fanout buffers of `sg13g2_buf_1` with slews over
-  1 ns. The margin is thin and would move with any change near those nets.
+- Setup at slow has +0.047 ns (run 16) on
+  `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
+  last gate, an `sg13g2_o21ai_1`, drives 45 fF with a 0.71 ns slew. The
+  timing ECO repairs to 0.05 ns, so the margin is thin and would move with
+  any change near those nets.
+- Hold at fast has +0.039 ns (run 16, +0.074 ns in release 1.0) on the
+  `A_DIN` pins of the vertical path's pair 0 bank 1, whose macro clock
+  arrives late through `clkbuf_6_63__f_clk` (0.339 pF of wire). The timing
+  ECO's hold repair reached +0.100 ns by its estimate and its reroute left
+  +0.039 ns on the extracted wires.
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
