@@ -131,10 +131,13 @@ Closed:
 
 Open:
 
-- Keep-outs at global placement: 181 cells on the wrong side of a channel
-  fence in the CI database (commit d0a4665), which the fence script moves
-  before detailed placement. Run 13's final database has none. Listed in
-  signoff/pending.
+- Keep-outs and mouths at global placement: in the CI database (commit
+  941afef) 170 cells stand on the wrong side of a channel fence until the
+  fence script moves them ahead of detailed placement, and three mouths
+  read 60 to 70% meanwhile. After detailed placement the mouths read 57 to
+  58% (run 15), and the final databases of run 16 have no cell on the
+  wrong side and every mouth within 60%. Both items are listed in
+  signoff/pending for the CI database.
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
   row). Tried again on signoff 1.6d at commits 722eba1 and fbfa2df with
