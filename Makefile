@@ -172,10 +172,12 @@ signoff-eco:
 	POWER_BUILD=$(CURDIR)/build/shift_power_eco scripts/shift_power.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# CI runs the flow through global placement, where the chains are already
-# stitched, and judges that database.
+# CI runs the flow through placement, where the chains are stitched and the
+# fence script has put the channel cells inside their fences, and judges
+# that database. At global placement, before the fence script, cells still
+# stand outside their fences and the mouths read up to 70%.
 ci-flow:
-	$(call stage,$(RESULTS)/3_3_place_gp.odb,3)
+	$(call stage,place,3)
 
 ci:
 	python3 model/sgm_model.py --self-test
@@ -188,8 +190,8 @@ ci:
 	$(MAKE) --no-print-directory eco-rtl
 	scripts/eco_bench.sh
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)

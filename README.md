@@ -132,13 +132,6 @@ Closed:
 
 Open:
 
-- Keep-outs and mouths at global placement: in the CI database (commit
-  941afef) 170 cells stand on the wrong side of a channel fence until the
-  fence script moves them ahead of detailed placement, and three mouths
-  read 60 to 70% meanwhile. After detailed placement the mouths read 57 to
-  58% (run 15), and the final databases of run 16 have no cell on the
-  wrong side and every mouth within 60%. Both items are listed in
-  signoff/pending for the CI database.
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
   row). Tried again on signoff 1.6d at commits 722eba1 and fbfa2df with
@@ -198,7 +191,7 @@ It runs the reference model's self-test and the bank schedule model, `signoff
 run --only lock,design,bench,coverage,mutants`, the four-state reset check,
 the crossing-register check, the held-data check, the port trace replay,
 the ECO revision's five base runs beyond the bench's twelve,
-the flow through global placement, `signoff run --early` on that database
+the flow through placement, `signoff run --early` on that database
 and the floorplan check.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
