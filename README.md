@@ -124,11 +124,13 @@ Closed:
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
   bench runs.
-- CI (`make ci`) passed on commit 4ec170c in a fresh clone with an empty
-  HOME, in 9 minutes 1 second beside the flow of run 17. On the merge
-  commit 941afef it had failed the floorplan check at global placement,
-  where three mouths read 60 to 70% once the mouth row had left the pending
-  list; the row now stands for the CI database only (signoff/pending).
+- CI (`make ci`) passed on commit 15c04e7 in a fresh clone with an empty
+  HOME, in 9 minutes 36 seconds beside the flow of run 17. It runs the flow
+  through placement, and the floorplan check passes there with nothing
+  pending: no cell outside its fence and every mouth at 57 to 58%. CI had
+  judged the global placement, where the fence script has not yet run; on
+  the merge commit 941afef it failed there, with three mouths at 60 to 70%
+  once the mouth row had left the pending list.
 
 Open:
 
