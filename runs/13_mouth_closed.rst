@@ -190,3 +190,24 @@ within 60% on both revisions' final databases, both revisions are signed
 off, and the worst setup slack rose from main's +0.032 ns to +0.047 ns.
 Hold at fast fell from main's +0.074 ns to +0.039 ns, on the macro input
 traced above.
+
+Probes on run 16
+----------------
+
+Two probes were run on run 16's databases with scratch commands outside the
+repository; neither changes a figure above.
+
+- Antennas under a stricter deck. The kit's antenna deck, with a net
+  counted as protected only by a diode larger than 0.16 um2 and never by
+  a driver's diffusion, was run on the base's final GDS in KLayout (809 s).
+  It marks 8 gate shapes on 3 nets, with cumulative ratios of 200.4 to
+  203.7 against the limit of 200: four gate shapes inside the upper-left
+  path's pair 0 macros (203.7), and two nets in the lanes (200.4 and
+  200.6, on Metal4 and Metal3). The kit's deck in sign-off passes them.
+- Clock buffer sizes. The tree stage run again on run 16's placed database
+  with ``CTS_BUF_LIST`` set to ``sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16``
+  (4 threads) built the same tree: 5,022 of its 5,167 clock buffers are
+  ``sg13g2_buf_16`` (5,025 of 5,170 in run 15), 0.229 mm2 in both, and
+  setup after the tree read -0.132 ns in both. The three buffers under each
+  gate copy (issue of cell area, README) need another means, such as the
+  tree builder's leaf-buffer or skip options.

@@ -152,7 +152,15 @@ Open:
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
-  per tied pin (0.095 mm2). Neither was changed.
+  per tied pin (0.095 mm2). Neither was changed. A tree built with
+  `CTS_BUF_LIST` of `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16` (a
+  trial at the tree stage on run 16's placed database) still took
+  `sg13g2_buf_16` for 5,022 of 5,167 clock buffers.
+- Antennas under a stricter deck than the kit's (a net counts as protected
+  only by a diode, not by a driver's diffusion), run as a probe on run 16's
+  base GDS: 8 gate shapes on 3 nets read cumulative ratios of 200.4 to
+  203.7 against 200. The kit's deck in sign-off passes them (run record
+  "Channel mouths: the timing ECO's new cells in their channels").
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The flow and sign-off read the platform copy of the standard-cell
