@@ -197,9 +197,10 @@ Probes on run 16
 Two probes were run on run 16's databases with scratch commands outside the
 repository; neither changes a figure above.
 
-- Antennas under a stricter deck. The kit's antenna deck, with a net
-  counted as protected only by a diode larger than 0.16 um2 and never by
-  a driver's diffusion, was run on the base's final GDS in KLayout (809 s).
+- Antennas under a stricter deck. The kit's antenna deck, changed so that
+  a diffusion (a diode or a driver) protects a gate only where the layers
+  up to the one being judged join it, and not through a higher metal, was
+  run on the base's final GDS in KLayout (809 s).
   It marks 8 gate shapes on 3 nets, with cumulative ratios of 200.4 to
   203.7 against the limit of 200: four gate shapes inside the upper-left
   path's pair 0 macros (203.7), and two nets in the lanes (200.4 and
@@ -209,5 +210,5 @@ repository; neither changes a figure above.
   (4 threads) built the same tree: 5,022 of its 5,167 clock buffers are
   ``sg13g2_buf_16`` (5,025 of 5,170 in run 15), 0.229 mm2 in both, and
   setup after the tree read -0.132 ns in both. The three buffers under each
-  gate copy (issue of cell area, README) need another means, such as the
+  gate copy (README, open items) need another means, such as the
   tree builder's leaf-buffer or skip options.

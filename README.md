@@ -156,8 +156,9 @@ Open:
   `CTS_BUF_LIST` of `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16` (a
   trial at the tree stage on run 16's placed database) still took
   `sg13g2_buf_16` for 5,022 of 5,167 clock buffers.
-- Antennas under a stricter deck than the kit's (a net counts as protected
-  only by a diode, not by a driver's diffusion), run as a probe on run 16's
+- Antennas under a stricter deck than the kit's (a diffusion protects a
+  gate only where the layers up to the one judged join it, not through a
+  higher metal), run as a probe on run 16's
   base GDS: 8 gate shapes on 3 nets read cumulative ratios of 200.4 to
   203.7 against 200. The kit's deck in sign-off passes them (run record
   "Channel mouths: the timing ECO's new cells in their channels").
