@@ -209,6 +209,22 @@ repository; neither changes a figure above.
   with ``CTS_BUF_LIST`` set to ``sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16``
   (4 threads) built the same tree: 5,022 of its 5,167 clock buffers are
   ``sg13g2_buf_16`` (5,025 of 5,170 in run 15), 0.229 mm2 in both, and
-  setup after the tree read -0.132 ns in both. The three buffers under each
-  gate copy (README, open items) need another means, such as the
-  tree builder's leaf-buffer or skip options.
+  setup after the tree read -0.132 ns in both. Two more trials on the same
+  database replaced the tree builder's arguments (``CTS_ARGS``, the flow's
+  own flags repeated):
+
+  ======================================  ============  =========  ========
+  tree builder's buffers                  clock         of them    setup
+                                          buffers       buf_16     after the
+                                          (area)                   tree
+  ======================================  ============  =========  ========
+  as in run 15 (flow's default)           0.230 mm2     5,025      -0.132 ns
+  buffer list buf_4, buf_8, buf_16        0.229 mm2     5,022      -0.132 ns
+  leaf buffer ``sg13g2_buf_4``            0.214 mm2     4,528      -0.096 ns
+  leaf buffer buf_4, tree buffer buf_8,   0.212 mm2     4,406      -0.530 ns
+  root buffer buf_16
+  ======================================  ============  =========  ========
+
+  The root buffer of each gate copy's net stays an ``sg13g2_buf_16`` in
+  every trial. The leaf-buffer trial is the one worth a whole run; it was
+  not judged beyond the tree stage, and the flow is unchanged.

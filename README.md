@@ -152,10 +152,12 @@ Open:
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
-  per tied pin (0.095 mm2). Neither was changed. A tree built with
-  `CTS_BUF_LIST` of `sg13g2_buf_4`, `sg13g2_buf_8` and `sg13g2_buf_16` (a
-  trial at the tree stage on run 16's placed database) still took
-  `sg13g2_buf_16` for 5,022 of 5,167 clock buffers.
+  per tied pin (0.095 mm2). Neither was changed. Trials of the tree stage
+  on run 16's placed database (run record "Channel mouths: the timing ECO's
+  new cells in their channels") left one `sg13g2_buf_16` at the root of
+  each gate copy's net in every case; a leaf buffer of `sg13g2_buf_4` took
+  the clock buffers from 0.230 to 0.214 mm2 and read -0.096 ns of setup
+  after the tree against -0.132 ns, and has not been run further.
 - Antennas under a stricter deck than the kit's (a diffusion protects a
   gate only where the layers up to the one judged join it, not through a
   higher metal), run as a probe on run 16's
