@@ -47,6 +47,13 @@ the ECO revision and both sign-offs. No release is tagged on main's
 current state until `make signoff` from an empty build folder has rebuilt
 it.
 
+Run 17 is that rebuild: `make signoff SIGNOFF_ARGS=--record` on 8 threads
+from an empty build folder in a fresh clone of commit 941afef, the merge.
+When this was written it was in detailed route. Its synthesized netlist and
+its databases up to the clock tree are byte-identical to run 15's, and its
+global-route log gives the same figures as run 15's (setup -0.193 ns, hold
+-0.105 ns under the flow constraints at the end of the stage).
+
 ## Targets and results
 
 | target | required | base (run 16) | ECO revision (run 16) | state |
