@@ -47,6 +47,10 @@ timing ECO stage:
 - Setup is repaired to a margin of 0.05 ns, and a round follows while the
   worst setup slack at slow is under 0.025 ns.
 
+The stage stops with FLW-0986 when the fence script lacks one of the
+procedures that it reads; a copy of the fence script with ``dummy_load``
+renamed was seen to stop it so.
+
 Before the run, a scratch script (not committed) took run 15's ECO cells
 off their fences and legalized them again under the new rules on run 15's
 routed database: of 156 new cells near the column, 63 joined a fence, and

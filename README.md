@@ -109,8 +109,9 @@ Closed:
   +0.032 ns in release 1.0).
 - Channel mouths: all seven within 60% (58 to 59%) on both revisions' final
   databases (run 16). Each channel has its own scan-enable buffer and the
-  ties of its macros inside, each signal enters a channel once, and the
-  timing ECO's new cells join the channel that they serve.
+  ties of its macros inside, each signal enters a channel once except the
+  clock (2 to 4 tree nets a channel) and two data bits, and the timing
+  ECO's new cells join the channel that they serve.
 - The sign-off of both revisions (SIGNOFF PASS, run 16) and their own
   checks.
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
