@@ -49,10 +49,12 @@ it.
 
 Run 17 is that rebuild: `make signoff SIGNOFF_ARGS=--record` on 8 threads
 from an empty build folder in a fresh clone of commit 941afef, the merge.
-When this was written it was in detailed route. Its synthesized netlist and
-its databases up to the clock tree are byte-identical to run 15's, and its
-global-route log gives the same figures as run 15's (setup -0.193 ns, hold
--0.105 ns under the flow constraints at the end of the stage).
+When this was written it was in the timing ECO stage. Its synthesized
+netlist, its databases up to the clock tree and its detailed-routed
+database are byte-identical to run 15's, its global-route log gives the
+same figures as run 15's (setup -0.193 ns, hold -0.105 ns under the flow
+constraints at the end of the stage), and its timing ECO began from the
+same figures as run 16's (-0.569 ns of setup, -0.086 ns of hold at fast).
 
 ## Targets and results
 
