@@ -232,3 +232,17 @@ repository; neither changes a figure above.
   The root buffer of each gate copy's net stays an ``sg13g2_buf_16`` in
   every trial. The leaf-buffer trial is the one worth a whole run; it was
   not judged beyond the tree stage, and the flow is unchanged.
+
+Run 17
+------
+
+Run 17 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder, in a fresh clone of commit 941afef (main with branch
+``mouth-fix`` merged). Its synthesized netlist, its databases up to the
+clock tree and its detailed-routed database are byte-identical to run
+15's; its global-route database differs from run 15's by 12 bytes while its
+log gives the same figures. After its timing ECO stage (same figures as
+run 16: -0.097 ns of setup after round 1, +0.047 ns after round 2, hold
++0.039 ns at fast) its final netlist and DEF are byte-identical to run
+16's, and its final SPEF differs only in its date line. Its GDS, the ECO
+revision and both sign-offs had not ended when this record was written.

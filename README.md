@@ -49,12 +49,13 @@ it.
 
 Run 17 is that rebuild: `make signoff SIGNOFF_ARGS=--record` on 8 threads
 from an empty build folder in a fresh clone of commit 941afef, the merge.
-When this was written it was in the timing ECO stage. Its synthesized
-netlist, its databases up to the clock tree and its detailed-routed
-database are byte-identical to run 15's, its global-route log gives the
-same figures as run 15's (setup -0.193 ns, hold -0.105 ns under the flow
-constraints at the end of the stage), and its timing ECO began from the
-same figures as run 16's (-0.569 ns of setup, -0.086 ns of hold at fast).
+Its base revision's final netlist and DEF are byte-identical to run 16's,
+and its final SPEF differs only in its date line; its global-route and
+timing ECO logs give run 15's and run 16's figures (after the timing ECO,
++0.047 ns of setup at slow and +0.039 ns of hold at fast on extracted
+wires). When this was written its GDS, its sign-off runs and the ECO
+revision had not ended, so run 17 has signed off nothing yet, and no
+release is tagged on it.
 
 ## Targets and results
 
