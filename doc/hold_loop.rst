@@ -143,7 +143,7 @@ feeding ``advance`` would need a skid register behind the input register,
 because ``cost_ready`` for the next cycle is already set when the pin is
 seen.
 
-We synthesized the scheduler alone with yosys (``read_slang``, ``keep`` on the
+The scheduler was synthesized alone with yosys (``read_slang``, ``keep`` on the
 decision copies as in the flow, ABC mapped to the slow library at 7.5 ns).
 These are estimates for the layout ECO, which edits the routed netlist and
 does not synthesize again:

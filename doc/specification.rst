@@ -38,7 +38,7 @@ disparities. The two forms agree because Lp(d) >= Mp for every d, so Mp enters
 only one subtract-and-compare stage late in the pipeline. The reference model
 checks the identity on random data.
 
-We use these value ranges:
+The value ranges are these:
 
 - Costs are 5 bits (0 to 31), u(d) is 9 bits (at most 286), path values are 8
   bits and sums are 10 bits (at most 765).
@@ -505,7 +505,7 @@ gaps between pair backs, 9.74 um   5         48.70
 column                                       1,974.76
 =================================  ========  ==========
 
-We round the column up to 523 rows of 3.78 um, so the core is 1,976.94 um
+The column is rounded up to 523 rows of 3.78 um, so the core is 1,976.94 um
 high. The width that gives 53% is then 2,266.56 um (a whole number of
 0.48 um sites), and the die with its margins is 2,286.72 by 1,999.62 um.
 Channel and gap sizes are multiples of the row height, which is why they sit
@@ -569,7 +569,7 @@ macro wants the macro clocked early, because the read access takes 5.2 to
 5.4 ns of the cycle. The macro selects (``A_MEN``, ``A_REN``) come from the
 hold decision and want it late. In the trial tree the macros arrive at 1.84 to
 2.41 ns against 1.58 to 2.46 ns for the registers, which leaves 0.76 ns on the
-read capture and 1.06 ns on ``A_MEN``. We keep the tree's balanced arrival,
+read capture and 1.06 ns on ``A_MEN``. The tree's balanced arrival is kept,
 because both sides have more than 0.7 ns. These figures are placement
 estimates (run record "Global placement, clock tree and global route of the
 pair-capture RTL").

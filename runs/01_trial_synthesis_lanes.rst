@@ -1,7 +1,7 @@
 Trial synthesis: lane count
 ===========================
 
-We synthesized the full RTL at ``LANES`` = 4 and at ``LANES`` = 5 with Yosys
+The full RTL was synthesized at ``LANES`` = 4 and at ``LANES`` = 5 with Yosys
 (``read_slang``, ``synth -flatten``, ``dfflibmap`` and ``abc -D 7500`` on the
 slow 1.08 V, 125 C Liberty), before scan and before the flow's buffering. The
 five-lane netlist was elaborated with ``read_slang -G LANES=5`` from the same

@@ -19,9 +19,9 @@ synthesis kept as chains of seven compare-and-select steps. The u stage added P1
 to both neighbours before comparing, behind a P1 register that fans out to 192
 adders.
 
-We rebuilt both minima as trees of three levels, compared the neighbours before
-adding the step, and registered C + P1 in stage 2 and C + P2 in stage 4 (commit
-758684b). The bench passed unchanged. The functional placement then read:
+Commit 758684b rebuilt both minima as trees of three levels, compared the
+neighbours before adding the step, and registered C + P1 in stage 2 and C + P2
+in stage 4. The bench passed unchanged. The functional placement then read:
 
 ==========================  ===========  ==========  ===========
 run                         WNS (ns)     TNS (ns)    hold (ns)

@@ -21,7 +21,7 @@ with coverage at 100% of lines and 98.9% of branches::
       in 'commit_request_core & ~commit_acknowledge', in the logic of u_register_port.commit
     survivor 104 (control): rtl/sgm_scheduler.sv:442: u_scheduler.minima_due_valid is never reset
 
-We looked for a port-level test for each and found none. The arguments, in
+A port-level test was sought for each and none was found. The arguments, in
 the first run's numbering:
 
 - 94 makes the core reload the waiting set in every cycle while the request is

@@ -9,9 +9,9 @@ item but the channel mouths::
 
 Of the nets leaving a pair channel, 128 were captured words. Every macro had
 its own capture register and the bank select took all four after the mouth,
-so two words left each channel where the plan allows one. We moved the select
-between the two facing macros in front of a single capture register for each
-pair (commit 9f5c6cf), which also halves the capture flops from 768 to 384.
+so two words left each channel where the plan allows one. Commit 9f5c6cf
+moved the select between the two facing macros in front of a single capture
+register for each pair, which also halves the capture flops from 768 to 384.
 The bench and the port trace are unchanged.
 
 The flow was rerun from synthesis on that RTL (run 5). At global placement

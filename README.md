@@ -147,9 +147,9 @@ Open:
 
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
-  row). Tried again on signoff 1.6d at commits 722eba1 and fbfa2df with
-  all seventeen runs in the design file: the design check still stops at
-  twelve, while the bench check passes all seventeen.
+  row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df and
+  bb86330 with all seventeen runs in the design file: the design check
+  still stops at twelve, while the bench check passes all seventeen.
 - Setup at slow has +0.047 ns (run 16) on
   `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
   last gate, an `sg13g2_o21ai_1`, drives 45 fF with a 0.71 ns slew. The
