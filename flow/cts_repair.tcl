@@ -1,3 +1,61 @@
+# GATED BRANCH BUFFERS
+# Under each clock gate copy the tree builder hangs its largest buffer,
+# sg13g2_buf_16, as the root of the copy's net and as each of two leaf
+# buffers, though a leaf drives four registers and the root two buffers
+# (run 16: 1,367 of the 1,381 copies, with 4,143 such buffers of 0.19 mm2).
+# Each buffer in a gate copy's branch, other than a dummy load, becomes an
+# sg13g2_buf_4 in the same place, and an sg13g2_buf_8 where the buf_4
+# would leave a slew above 0.1 ns at the slow corner on its net, so that the
+# branches' clock pins stay well under the 150 ps allowed at typical.
+set branch_slew_limit 0.1
+set block [ord::get_db_block]
+set branch_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match *gcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set sink [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+                continue
+            }
+            set output [[$sink findITerm X] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            lappend branch_buffers $sink
+            lappend nets $output
+        }
+    }
+}
+proc branch_slew {buffer} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/X]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+foreach buffer $branch_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+estimate_parasitics -placement
+set upsized 0
+foreach buffer $branch_buffers {
+    if {[branch_slew $buffer] > $branch_slew_limit} {
+        $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        incr upsized
+    }
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach buffer $branch_buffers {
+    set worst [expr {max($worst, [branch_slew $buffer])}]
+}
+utl::info FLW 941 "[llength $branch_buffers] buffers in the clock gate copies' branches: [expr {[llength $branch_buffers] - $upsized}] sg13g2_buf_4, $upsized sg13g2_buf_8; worst slew on their nets [format %.3f $worst] ns at slow."
+
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now that the tree is built, so the flow constraints are read again.
