@@ -580,3 +580,15 @@ A single gate for a register group gets a subtree of its own, and the tree
 builder clocked such a gate about 1.4 ns ahead of its registers (run 8), which
 its enable path lost. The copies share the enable and test enable of the
 original, so the function is unchanged and the enable nets fan out instead.
+
+The tree builder gives each copy's net a root buffer and two leaf buffers of
+the largest size, ``sg13g2_buf_16``, for four registers a leaf. After the tree
+is built, each buffer in a copy's branch becomes an ``sg13g2_buf_4`` in the
+same place, or an ``sg13g2_buf_8`` where the smaller one would leave a slew
+above 0.1 ns at the slow corner on its net. The branch keeps its levels, so
+the tree's balance changes only by the buffers' own delays, which the timing
+repair after the tree sees. On the placed database of run 16 this took the
+clock buffers from 0.223 to 0.096 mm2 and the clock tree's power in the
+placement estimate at typical from 105 to 61 mW (4,113 of 4,140 buffers at
+``sg13g2_buf_4``, 27 at ``sg13g2_buf_8``, worst slew at a register clock pin
+65 ps at typical).
