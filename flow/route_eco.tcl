@@ -89,6 +89,51 @@ proc next_size {inst} {
     return $best
 }
 
+# WEAK DRIVERS ON LONG WIRES
+# Run 18 ended this stage with one endpoint 0.069 ns short: an
+# sg13g2_o21ai_1, the kit's only size of that cell, drove 270 um of wire to
+# the buffer in front of its register (62 fF, 0.97 ns of slew at slow).
+# Sizing and pin swaps, the only moves of the later rounds, cannot help such
+# a driver, and each round's repair read a gain that its reroute took back.
+# On each failing path, a driver that has no larger size and whose slew at
+# slow is above 0.5 ns gets an sg13g2_buf_4 beside it, which takes all of
+# its loads, so that the driver sees one short wire.
+proc buffer_weak_drivers {round} {
+    set block [ord::get_db_block]
+    set seen [dict create]
+    set buffered 0
+    foreach end [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            set inst [sta::sta_to_db_inst $cell]
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            if {[[$inst getMaster] isBlock] || [$net getSigType] ne "SIGNAL" || [next_size $inst] ne ""} {
+                continue
+            }
+            set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set dbu [$block getDbUnitsPerMicron]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_drive_${round}_$buffered -net_name eco_drive_net_${round}_$buffered
+            incr buffered
+        }
+    }
+    utl::info FLW 987 "$buffered drivers without a larger size on failing paths given an sg13g2_buf_4 beside them."
+}
+
 # DRIVERS OVER THEIR CAPACITANCE OR SLEW LIMIT
 # repair_design times the nets that it could buffer by the placement
 # estimate, which lies under the extracted load, and left drivers up to 5%
@@ -337,6 +382,7 @@ proc eco_round {round hold_margin setup_margin} {
     # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
     # and in the first round cloning and load splits. Hold is repaired to the
     # margin once any endpoint fails.
+    buffer_weak_drivers $round
     repair_timing -setup -setup_margin $setup_margin -sequence $sequence -repair_tns 100 -verbose
     if {[sta::endpoint_violation_count min]} {
         repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
