@@ -1,0 +1,141 @@
+Clock gate branches: buffers sized to their load
+================================================
+
+The cell-area class "clock buffers" of the run record "Closure of the base
+revision by class" grew without a cause that the function needs: three
+``sg13g2_buf_16`` under each clock gate copy. This record finds where they
+come from, sizes them to their load in the tree stage, and judges the change
+at the tree stage, at global route and in a whole run (run 18).
+
+Cause
+-----
+
+The flow copies every clock gate until each copy drives at most 8 registers
+(specification, Clock tree). The tree builder then treats each copy's gated
+net as a clock net of its own: with 8 sinks it makes a root buffer and two
+leaf buffers, each leaf for four registers, and it takes its largest buffer
+for all three. On run 16's tree-stage database, read by a scratch script
+that walks each gate's output net:
+
+=============================================================  ===========
+buffers under a gate copy (size: sinks of each leaf)           gate copies
+=============================================================  ===========
+root ``sg13g2_buf_16``, two leaves ``sg13g2_buf_16`` (4, 4)     1,367
+root ``sg13g2_buf_16``, two leaves ``sg13g2_buf_16`` (3, 3)     6
+root ``sg13g2_buf_16``, two leaves ``sg13g2_buf_16`` (4, 5)     4
+root ``sg13g2_buf_16``, two leaves ``sg13g2_buf_16`` (2, 2)     3
+no buffer (the gate drives its register)                       1
+=============================================================  ===========
+
+A leaf ``sg13g2_buf_16`` (45.36 um2, 17 fF of input) drives four register
+clock pins and a wire inside a 50 um cluster. The tree builder's options
+do not reach these buffers alone: in the trials of the run record "Channel
+mouths: the timing ECO's new cells in their channels", a buffer list and a
+leaf buffer left the root ``sg13g2_buf_16`` on every copy, and a smaller
+tree buffer, which applies to the main tree too, lost 0.4 ns of setup.
+
+Fix
+---
+
+Commit dafa35e (branch ``clock-branches``) adds one section to
+``flow/cts_repair.tcl``, which runs right after the tree is built and
+before the timing repair of the tree stage. It collects every buffer in a
+gate copy's branch (dummy loads aside), makes each an ``sg13g2_buf_4`` in
+its place, estimates the wires, and makes an ``sg13g2_buf_8`` of each one
+whose net then has a slew above 0.1 ns at the slow corner. The branch keeps
+its levels, so the tree's balance moves only by the buffers' own delays,
+which the tree stage's repair then sees. The flow logs the count and the
+worst slew (FLW-0941).
+
+Trials at the tree stage
+------------------------
+
+The tree stage was run on run 16's placed database with 4 threads, once for
+each buffer choice, and each result was read at typical with placement
+estimates and the tool's default activity (``report_power``; a scratch
+script outside the repository). Setup and hold are the stage's own figures
+after its repair, under the flow SDC.
+
+=====================  =========  ===========  ============  ===========  ========  ======
+branch buffers         clock      clock tree   worst clock   register     setup     hold
+                       buffers    power        pin slew      clock pins   (ns)      (ns)
+                       (mm2)      (mW)         at typical    over 60 ps
+=====================  =========  ===========  ============  ===========  ========  ======
+``sg13g2_buf_16``      0.223      105.2        45 ps         0            -0.132    +0.100
+(run 16)
+all ``sg13g2_buf_4``   0.095      61.1         110 ps        134          -0.146    +0.099
+all ``sg13g2_buf_8``   0.133      76.3         64 ps         4            -0.133    +0.100
+``sg13g2_buf_4``,      0.096      61.2         65 ps         33           -0.146    +0.099
+``sg13g2_buf_8`` over
+0.1 ns (commit
+dafa35e)
+=====================  =========  ===========  ============  ===========  ========  ======
+
+The rule of commit dafa35e made 4,113 of the 4,140 branch buffers
+``sg13g2_buf_4`` and 27 ``sg13g2_buf_8``, with a worst slew of 0.095 ns at
+slow on their nets. Power in this table is the placement estimate with
+default activity, for comparison between the rows only; the sign-off power
+comes from the workload's activity on extracted wires.
+
+Run 18
+------
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder in a fresh clone of commit dafa35e. Its tree stage gave the
+trial's figures (FLW-0941 as above, setup -0.146 ns, hold +0.099 ns).
+Against run 17, which has the same inputs up to the tree stage:
+
+==========================================  ==================  ==================
+stage figure                                run 17 (941afef)    run 18 (dafa35e)
+==========================================  ==================  ==================
+global route, after repair (flow SDC)       -0.193 ns setup,    -0.060 ns setup,
+                                            TNS -2.812 ns,      TNS -0.321 ns,
+                                            hold -0.105 ns      hold +0.024 ns
+global route overflow                       0                   0
+detailed route                              0 violations,       0 violations,
+                                            57 minutes          61 minutes
+before the timing ECO, extracted, slow      -0.569 ns setup,    -0.094 ns setup,
+                                            TNS -17.716 ns      TNS -0.548 ns
+before the timing ECO, extracted, fast      hold -0.086 ns      hold -0.036 ns
+violations before the timing ECO            106 setup, 14 hold  15 setup, 9 hold
+==========================================  ==================  ==================
+
+The timing ECO stage then ended 0.069 ns short at slow on one endpoint,
+``u_lane[2].u_datapath.cost_minimum_stage3[3]``, which read -0.057 ns
+before the stage, -0.068 ns after round 1, -0.044 ns after round 2 and
+-0.069 ns after round 3 (the stage's own figures on extracted wires). Hold
+at fast ended at +0.062 ns (run 17: +0.039 ns). The path, read on the
+stage's database and its round 3 extraction at slow (flow SDC)::
+
+    Fanout   Cap    Slew    Delay    Time   Description
+         8   0.030  0.495   0.231   5.903 ^ _099422_/Y (sg13g2_o21ai_1)
+         1   0.052  0.551   0.669   6.572 v _099431_/Y (sg13g2_o21ai_1)
+         ...
+         8   0.032  0.426   0.306   7.792 v _099464_/Y (sg13g2_o21ai_1)
+         2   0.062  0.966   0.963   8.755 ^ _099470_/Y (sg13g2_o21ai_1)
+         1   0.012  0.090   0.394   9.148 ^ place22200/X (sg13g2_buf_2)
+                    0.090   0.001   9.149 ^ u_lane[2].u_datapath.cost_minimum_stage3[3]$_DFF_P_/D
+                                   -0.069   slack (VIOLATED)
+
+``_099470_`` stands at (291.8, 1035.7) um and its load, the placement
+repair's buffer ``place22200`` beside the register, at (443.5, 914.8) um:
+an ``sg13g2_o21ai_1``, the kit's only size of that cell, drives 270 um of
+wire. The later rounds only size cells and swap pins, which cannot help
+such a driver; rounds 2 and 3 read +0.039 and +0.054 ns in their own repair
+and lost it again once rerouted.
+
+Commit 898f7e6 adds one step to each round of ``flow/route_eco.tcl``, ahead
+of its setup repair: on each failing path, a driver that has no larger size
+and whose slew at slow is above 0.5 ns gets an ``sg13g2_buf_4`` beside it
+that takes all of its loads (FLW-0987). On run 18's database after the
+stage, in a scratch session with the round 3 extraction, the step buffered
+four drivers of that path, ``_099470_`` among them, whose delay fell from
+0.963 to 0.154 ns under placement estimates.
+
+Run 19
+------
+
+Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a fresh
+clone of commit 898f7e6, with run 18's stages 1 to 5 copied into its empty
+build folder with their stamps, so that it starts at the timing ECO stage
+(stage 6), whose only input changed.
