@@ -124,6 +124,32 @@ wire. The later rounds only size cells and swap pins, which cannot help
 such a driver; rounds 2 and 3 read +0.039 and +0.054 ns in their own repair
 and lost it again once rerouted.
 
+Run 18's database after the stage went on through fill, GDS and the base's
+whole sign-off run (its ECO revision was stopped, since the base was to
+change). Sign-off failed on this one endpoint alone and passed the other 28
+checks, DRC and LVS among them::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.068802 ns (at least 0), u_lane[2].u_datapath.cost_stage2[9]$_DFF_P_/Q to u_lane[2].u_datapath.cost_minimum_stage3[3]$_DFF_P_/D; 1 of 25838 endpoints miss, by 0.0688 ns in all
+    SIGNOFF FAIL sgm_engine (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures against run 17, from each sign-off run's report (the workload's
+activity on extracted wires, typical corner):
+
+============================  ==============  ==============
+sign-off figure               run 17          run 18
+============================  ==============  ==============
+power                         272.8 mW        206.2 mW
+of it in the clock tree       130.9 mW        64.7 mW
+cell area                     1.578 mm2       1.449 mm2
+clock pin slew (typical)      40.7 ps         69.8 ps
+port skew                     0.131 ns        0.159 ns
+clock insertion (slow)        2.157 ns        2.140 ns
+IR drop                       0.224%          0.171%
+setup at slow                 +0.0473 ns      -0.0688 ns
+hold at fast                  +0.0389 ns      +0.0662 ns
+============================  ==============  ==============
+
 Commit 898f7e6 adds one step to each round of ``flow/route_eco.tcl``, ahead
 of its setup repair: on each failing path, a driver that has no larger size
 and whose slew at slow is above 0.5 ns gets an ``sg13g2_buf_4`` beside it
