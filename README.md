@@ -174,7 +174,10 @@ Open:
   higher metal), run as a probe on run 16's
   base GDS: 8 gate shapes on 3 nets read cumulative ratios of 200.4 to
   203.7 against 200. The kit's deck in sign-off passes them (run record
-  "Channel mouths: the timing ECO's new cells in their channels").
+  "Channel mouths: the timing ECO's new cells in their channels"). The
+  sign-off command's notes on closing (`signoff help closing`, version
+  1.6d) let a ratio of up to 220 stand under this stricter deck, which
+  these shapes are within; the probe's result stays listed.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The flow and sign-off read the platform copy of the standard-cell
