@@ -244,5 +244,25 @@ clock tree and its detailed-routed database are byte-identical to run
 log gives the same figures. After its timing ECO stage (same figures as
 run 16: -0.097 ns of setup after round 1, +0.047 ns after round 2, hold
 +0.039 ns at fast) its final netlist and DEF are byte-identical to run
-16's, and its final SPEF differs only in its date line. Its GDS, the ECO
-revision and both sign-offs had not ended when this record was written.
+16's, and its final SPEF differs only in its date line.
+
+The run was stopped once, at the end of a session, while the final report
+stage extracted the filled database. ``make signoff SIGNOFF_ARGS=--record``
+was run again in the same clone and build folder; the stage stamps kept every
+finished stage, and the run went on from the final report. The ECO
+revision's final netlist, DEF and database are byte-identical to run 16's;
+the base GDS differs from run 16's only in the date in its header (byte 16
+on), which the merge writes.
+
+Both sign-off runs passed, with the figures of run 16 in every column of
+runs/signoff.csv, which the run rewrote unchanged::
+
+    SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks passed on both final databases: the floorplan
+check (every mouth at 58 or 59%), clock insertion delay 2.604 ns, the
+four-state check, the scan shift simulation of all 8 chains, the ECO margin
+(0.4396 ns on the hold decision, 1.9368 ns from ``sum_credit[0]`` to
+``cost_ready``) and shift power (63.7 mW at typical, 26.2 mW in the clock
+tree).

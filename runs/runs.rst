@@ -33,6 +33,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 15     e158c31   detailed route  -0.569       -17.716   -0.086      0           0 router   n/a          12_mouth_candidate
 15     e158c31   sign-off        +0.0001      0.0       +0.039      0           0          53.89%       12_mouth_candidate
 16     e158c31   sign-off        +0.047       0.0       +0.039      0           0          53.89%       13_mouth_closed
+17     e158c31   sign-off        +0.047       0.0       +0.039      0           0          53.89%       13_mouth_closed
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -109,6 +110,12 @@ Stages 1 to 5 had the same inputs as in run 15 and were kept; the timing
 ECO, fill, GDS, the ECO revision and both revisions' sign-off were redone.
 Its sign-off row is the base's whole ``signoff run`` (SIGNOFF PASS); the
 ECO revision passed too.
+
+Run 17 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder in a fresh clone of commit 941afef (main with branch
+``mouth-fix`` merged). Its final netlists, DEFs and databases of both
+revisions are byte-identical to run 16's, and both revisions' sign-off
+figures equal run 16's. Both revisions passed (SIGNOFF PASS).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -12,54 +12,43 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 16 (the ECO revision's layout differs from it
-in 41 cells), drawn by
+Routed base revision of run 16, whose layout run 17 rebuilt byte for byte
+(the ECO revision's layout differs from it in 41 cells), drawn by
 `flow/picture.py`: the macro column on the east edge with its pair channels
-(cells in the colour of their memory unit) and the minima channel, the lanes in blue, green, orange and purple,
-the scheduler in red, the register port in black on the west edge and the
-clock tree in pale yellow. Combinational cells that synthesis left with
-serial names take the colour of most of their neighbours. The placer forms a
-block for each lane rather than the plan's north-to-south stripes, since the
-lanes are not fenced; the pins follow the stripes.
+(cells in the colour of their memory unit) and the minima channel, the lanes
+in blue, green, orange and purple, the scheduler in red, the register port
+in black on the west edge and the clock tree in pale yellow. Combinational
+cells that synthesis left with serial names take the colour of most of their
+neighbours. The placer forms a block for each lane rather than the plan's
+north-to-south stripes, since the lanes are not fenced; the pins follow the
+stripes.
 
-## Release 1.0 and the current state
+## Releases and the current state
+
+Release 1.1 is tagged v1.1. Its figures come from run 17 (run record
+"Channel mouths: the timing ECO's new cells in their channels"): `make
+signoff SIGNOFF_ARGS=--record` on 8 threads from an empty build folder in a
+fresh clone of commit 941afef, which merged branch `mouth-fix` into main.
+
+- The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (run 17).
+- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (run 17).
+- Every channel mouth is within 60% (58 to 59%) on both final databases,
+  so every target of the requirements is met.
+- Run 17's final netlists, DEFs and databases of both revisions are
+  byte-identical to those of run 16, the candidate run on branch
+  `mouth-fix` (commit 3926412), and its sign-off figures equal run 16's.
+
+The commits between 941afef and v1.1 change documents, the pending list's
+text and the CI target (`make ci` judges the placed database); the inputs
+of `make signoff` are those of run 17.
 
 Release 1.0 is tagged v1.0 (commit 4e327ab) with the figures of runs 12 and
 13 (run record "Setup closure and release 1.0"): both revisions signed
-off, rebuilt from an empty build folder in run 13 with byte-identical
-netlists and DEFs, and five channel mouths over 60% as its one open target.
-
-Main has since merged branch `mouth-fix` (run records "Channel mouths: the
-candidate without the channel clock buffer" and "Channel mouths: the
-timing ECO's new cells in their channels"). The figures below come from
-run 16, on commit 3926412 of that branch, whose flow, scripts and
-configuration main carries unchanged:
-
-- The base revision is signed off: `SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` (run 16).
-- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record` (run 16).
-- Every channel mouth is within 60% (58 to 59%) on both final databases,
-  so every target of the requirements is met.
-
-Run 16 is not a run from an empty build folder. It kept synthesis to
-detailed route from run 15, which ran from an empty build folder on commit
-dc634aa with the same stage inputs, and redid the timing ECO, fill, GDS,
-the ECO revision and both sign-offs. No release is tagged on main's
-current state until `make signoff` from an empty build folder has rebuilt
-it.
-
-Run 17 is that rebuild: `make signoff SIGNOFF_ARGS=--record` on 8 threads
-from an empty build folder in a fresh clone of commit 941afef, the merge.
-Its base revision's final netlist and DEF are byte-identical to run 16's,
-and its final SPEF differs only in its date line; its global-route and
-timing ECO logs give run 15's and run 16's figures (after the timing ECO,
-+0.047 ns of setup at slow and +0.039 ns of hold at fast on extracted
-wires). When this was written its GDS, its sign-off runs and the ECO
-revision had not ended, so run 17 has signed off nothing yet, and no
-release is tagged on it.
+off, with five channel mouths over 60% as its one open target.
 
 ## Targets and results
 
-| target | required | base (run 16) | ECO revision (run 16) | state |
+| target | required | base (run 17) | ECO revision (run 17) | state |
 |---|---|---|---|---|
 | core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.047 ns | +0.047 ns | met |
 | hold at every corner | 50 ps uncertainty, slack >= 0 | +0.039 ns at fast | +0.039 ns at fast | met |
@@ -85,8 +74,9 @@ release is tagged on it.
 | planned size | 43,332 cells at four lanes (specification, Size) | 51,202 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | 51,260 | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 16's sign-off runs and runs/signoff.csv (run record
-"Channel mouths: the timing ECO's new cells in their channels"); the
+Figures come from run 17's sign-off runs and runs/signoff.csv on commit
+941afef, which equal run 16's (run record "Channel mouths: the timing ECO's
+new cells in their channels"); the
 synthesized sizes and the bench figures equal those of runs 12 and 13. The
 clock insertion delay, utilization, mouths, four-state, scan shift,
 margin and shift power come from the project's own checks on the same
@@ -95,7 +85,7 @@ database. The port trace is `scripts/port_trace.sh` and
 
 ## Status
 
-Both revisions are signed off (run 16, and for release 1.0 runs 12 and
+Both revisions are signed off (runs 16 and 17, and for release 1.0 runs 12 and
 13), and every target of the requirements is met. Every open item stands in
 signoff/pending or in the list below.
 
@@ -108,14 +98,14 @@ Closed:
   the bench check's twelve run in `scripts/eco_bench.sh`.
 - Setup: the timing ECO's rounds after the first only size cells, so
   their repairs hold once routed (run 11 had lost 0.515 ns there), and it
-  repairs to a margin of 0.05 ns (+0.047 ns at sign-off in run 16, against
+  repairs to a margin of 0.05 ns (+0.047 ns at sign-off in runs 16 and 17, against
   +0.032 ns in release 1.0).
 - Channel mouths: all seven within 60% (58 to 59%) on both revisions' final
-  databases (run 16). Each channel has its own scan-enable buffer and the
+  databases (runs 16 and 17). Each channel has its own scan-enable buffer and the
   ties of its macros inside, each signal enters a channel once except the
   clock (2 to 4 tree nets a channel) and two data bits, and the timing
   ECO's new cells join the channel that they serve.
-- The sign-off of both revisions (SIGNOFF PASS, run 16) and their own
+- The sign-off of both revisions (SIGNOFF PASS, runs 16 and 17) and their own
   checks.
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
   outline and clock tree, and every layout check of its sign-off passed
@@ -150,12 +140,12 @@ Open:
   row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df and
   bb86330 with all seventeen runs in the design file: the design check
   still stops at twelve, while the bench check passes all seventeen.
-- Setup at slow has +0.047 ns (run 16) on
+- Setup at slow has +0.047 ns (runs 16 and 17) on
   `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
   last gate, an `sg13g2_o21ai_1`, drives 45 fF with a 0.71 ns slew. The
   timing ECO repairs to 0.05 ns, so the margin is thin and would move with
   any change near those nets.
-- Hold at fast has +0.039 ns (run 16, +0.074 ns in release 1.0) on the
+- Hold at fast has +0.039 ns (runs 16 and 17, +0.074 ns in release 1.0) on the
   `A_DIN` pins of the vertical path's pair 0 bank 1, whose macro clock
   arrives late through `clkbuf_6_63__f_clk` (0.339 pF of wire). The timing
   ECO's hold repair reached +0.100 ns by its estimate and its reroute left
