@@ -110,17 +110,19 @@ Closed:
 - The ECO revision's layout: 41 cells added, 0 moved, frozen ports, pins,
   outline and clock tree, and every layout check of its sign-off passed
   (run 16).
-- Hand-off views: `make views` and `make views-eco` built GDS, abstract
-  LEF, netlist, SDC per mode, and Liberty and SPEF for the slow, typical and
-  fast corners of both revisions on run 16 (commit 3926412). Each corner's
-  Liberty is written in a session of its own (`cost_ready` from `clk`,
-  1.33 ns in the fast view against 3.13 ns at slow, smallest load). The
-  hand-off GDS is the signed-off file byte for byte (compared on run 16). The hand-off SDC files stand alone:
-  `flow/handoff_sdc.tcl` replaces each `at_mean_arrival` of the sign-off
-  command's `sdc.tcl` by the reference pin that it chose with all three
-  corners loaded. On run 12's base database the hand-off SDC gave the same
-  slow-corner setup and hold slack as the project's SDC, and port-path
-  slacks within 0.0001 ns.
+- Hand-off views: `make views` and `make views-eco` built GDS, abstract LEF,
+  netlist, SDC per mode, and Liberty and SPEF for the slow, typical and fast
+  corners of both revisions on run 16 (commit 3926412) and again on run 17
+  (commit 941afef); the netlists, LEFs, Liberty files and SDC files of the
+  two runs are byte-identical. Each corner's Liberty is written in a session
+  of its own (`cost_ready` from `clk`, 1.33 ns in the fast view against 3.13
+  ns at slow, smallest load). The hand-off GDS of each revision is its
+  signed-off file byte for byte (compared on runs 16 and 17). The hand-off
+  SDC files stand alone: `flow/handoff_sdc.tcl` replaces each
+  `at_mean_arrival` of the sign-off command's `sdc.tcl` by the reference pin
+  that it chose with all three corners loaded. On run 12's base database the
+  hand-off SDC gave the same slow-corner setup and hold slack as the
+  project's SDC, and port-path slacks within 0.0001 ns.
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
