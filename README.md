@@ -127,8 +127,9 @@ Closed:
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
   bench runs.
-- CI (`make ci`) passed on commit 15c04e7 in a fresh clone with an empty
-  HOME, in 9 minutes 36 seconds beside the flow of run 17. It runs the flow
+- CI (`make ci`) passed on commit 04cfca1 (tag v1.1) in a fresh clone
+  with an empty HOME, in 12 minutes 20 seconds beside the detailed route of
+  another run, and before that on commit 15c04e7. It runs the flow
   through placement, and the floorplan check passes there with nothing
   pending: no cell outside its fence and every mouth at 57 to 58%. CI had
   judged the global placement, where the fence script has not yet run; on
