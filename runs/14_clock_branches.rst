@@ -165,3 +165,41 @@ Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a fresh
 clone of commit 898f7e6, with run 18's stages 1 to 5 copied into its empty
 build folder with their stamps, so that it starts at the timing ECO stage
 (stage 6), whose only input changed.
+
+Its timing ECO stage buffered 10 drivers in round 1 (FLW-0987) and reached
+-0.002 ns of setup at slow after round 1 (two clock gate test-enable pins)
+and +0.054 ns after round 2, with hold at fast at +0.061 ns and no other
+violation. The base's whole sign-off run passed::
+
+    SIGNOFF PASS sgm_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with these figures against run 17, the signed-off state of main (sign-off's
+report, and the project's own checks on the same database):
+
+================================  ==============  ==============
+figure                            run 17          run 19
+================================  ==============  ==============
+setup at slow                     +0.0473 ns      +0.0541 ns
+hold at fast                      +0.0389 ns      +0.0660 ns
+power, functional (typical)       272.8 mW        206.2 mW
+of it in the clock tree           130.9 mW        64.6 mW
+power, scan shift (typical)       63.7 mW         50.5 mW
+of it in the clock tree           26.2 mW         13.1 mW
+cell area                         1.578 mm2       1.449 mm2
+utilization (floorplan check)     53.89%          53.85%
+clock pin slew (typical)          40.7 ps         69.8 ps
+port skew                         0.131 ns        0.159 ns
+clock insertion delay (own)       2.604 ns        2.603 ns
+IR drop                           0.224%          0.171%
+ECO margin, hold decision         0.4396 ns       0.5052 ns
+channel mouths                    58 to 59%       58 to 59%
+================================  ==============  ==============
+
+The floorplan check, the clock insertion delay, the four-state check, the
+scan shift simulation of all 8 chains, the ECO margin and shift power
+passed on run 19's base. When this record was written, run 19's ECO
+revision had been built and its sign-off run had begun; the ECO revision
+of this branch is not signed off yet, and no run from an empty build
+folder has yet rebuilt the branch's state in one piece (runs 18 and 19
+together cover every stage).
+

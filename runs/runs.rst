@@ -34,6 +34,10 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 15     e158c31   sign-off        +0.0001      0.0       +0.039      0           0          53.89%       12_mouth_candidate
 16     e158c31   sign-off        +0.047       0.0       +0.039      0           0          53.89%       13_mouth_closed
 17     e158c31   sign-off        +0.047       0.0       +0.039      0           0          53.89%       13_mouth_closed
+18     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          14_clock_branches
+18     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          14_clock_branches
+18     e158c31   sign-off        -0.069       -0.069    +0.066      0           0          n/a          14_clock_branches
+19     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       14_clock_branches
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -116,6 +120,17 @@ build folder in a fresh clone of commit 941afef (main with branch
 ``mouth-fix`` merged). Its final netlists, DEFs and databases of both
 revisions are byte-identical to run 16's, and both revisions' sign-off
 figures equal run 16's. Both revisions passed (SIGNOFF PASS).
+
+Run 18 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder on branch ``clock-branches`` (commit dafa35e: the buffers under
+the clock gate copies sized to their load). Its global-route row is the
+flow's own figure after repair (flow SDC), its detailed-route row the timing
+ECO's figure before repair on extracted wires (setup at slow, hold at fast),
+and its sign-off row the base's whole ``signoff run``, which failed on
+setup alone; its ECO revision was stopped. Run 19 takes run 18's stages 1 to
+5 and redoes the timing ECO stage onwards with commit 898f7e6 (a buffer
+beside a driver that has no larger size on a failing path); its sign-off row
+is the base's whole ``signoff run`` (SIGNOFF PASS).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
