@@ -197,8 +197,9 @@ channel mouths                    58 to 59%       58 to 59%
 
 The floorplan check, the clock insertion delay, the four-state check, the
 scan shift simulation of all 8 chains, the ECO margin and shift power
-passed on run 19's base. When this record was written, run 19's ECO
-revision had been built and its sign-off run had begun; the ECO revision
+passed on run 19's base. Run 19's ECO revision was built from that base
+(FLW-0818: 41 cells added, 0 moved, 40 removed, 2 antenna diodes added, 17
+nets rerouted). When this record was written its sign-off run had begun; the ECO revision
 of this branch is not signed off yet, and no run from an empty build
 folder has yet rebuilt the branch's state in one piece (runs 18 and 19
 together cover every stage).
