@@ -156,12 +156,15 @@ Open:
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
-  per tied pin (0.095 mm2). Neither was changed. Trials of the tree stage
-  on run 16's placed database (run record "Channel mouths: the timing ECO's
-  new cells in their channels") left one `sg13g2_buf_16` at the root of
-  each gate copy's net in every case; a leaf buffer of `sg13g2_buf_4` took
-  the clock buffers from 0.230 to 0.214 mm2 and read -0.096 ns of setup
-  after the tree against -0.132 ns, and has not been run further.
+  per tied pin (0.095 mm2). Main and release 1.1 carry both. Branch
+  `clock-branches` sizes the buffers under each gate copy to their load and
+  adds a step to the timing ECO (its run record "Clock gate branches:
+  buffers sized to their load"). Its base revision signed off in run 19 with
+  +0.054 ns of setup and +0.066 ns of hold, 206.2 mW against 272.8 mW (64.6
+  mW in the clock tree against 130.9 mW) and 1.449 mm2 of cells against
+  1.578 mm2. Its ECO revision's sign-off and a rebuild from an empty build
+  folder had not ended when this was written, so the branch is not merged.
+  The tie cells were not changed.
 - Antennas under a stricter deck than the kit's (a diffusion protects a
   gate only where the layers up to the one judged join it, not through a
   higher metal), run as a probe on run 16's
