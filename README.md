@@ -25,6 +25,17 @@ stripes.
 
 ## Releases and the current state
 
+Main has carried branch `clock-branches` since commit d40d0eb: the buffers
+under each clock gate copy are sized to their load, and the timing ECO
+buffers weak drivers on failing paths (run record "Clock gate branches:
+buffers sized to their load"). Its base revision signed off in run 19
+(`SIGNOFF PASS sgm_engine: 29 passed`, setup +0.054 ns, hold +0.066 ns,
+206.2 mW against 272.8 mW), which began at the timing ECO stage on run
+18's first five stages. The ECO revision of run 19 and run 20, the
+rebuild of commit d40d0eb from an empty build folder, had not finished
+their sign-off when this was written, so the targets table below still
+gives release 1.1's figures.
+
 Release 1.1 is tagged v1.1. Its figures come from run 17 (run record
 "Channel mouths: the timing ECO's new cells in their channels"): `make
 signoff SIGNOFF_ARGS=--record` on 8 threads from an empty build folder in a
@@ -140,8 +151,8 @@ Open:
 
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
-  row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df and
-  bb86330 with all seventeen runs in the design file: the design check
+  row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df,
+  bb86330 and d40d0eb with all seventeen runs in the design file: the design check
   still stops at twelve, while the bench check passes all seventeen.
 - Setup at slow has +0.047 ns (runs 16 and 17) on
   `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
@@ -156,15 +167,14 @@ Open:
 - Cell area grew without a cause in two classes (run record "Closure of the
   base revision by class"): three `sg13g2_buf_16` under each of the 1,381
   gated clock nets (0.19 mm2, about half the clock power), and one tie cell
-  per tied pin (0.095 mm2). Main and release 1.1 carry both. Branch
-  `clock-branches` sizes the buffers under each gate copy to their load and
-  adds a step to the timing ECO (its run record "Clock gate branches:
-  buffers sized to their load"). Its base revision signed off in run 19 with
-  +0.054 ns of setup and +0.066 ns of hold, 206.2 mW against 272.8 mW (64.6
-  mW in the clock tree against 130.9 mW) and 1.449 mm2 of cells against
-  1.578 mm2. Its ECO revision's sign-off and a rebuild from an empty build
-  folder had not ended when this was written, so the branch is not merged.
-  The tie cells were not changed.
+  per tied pin (0.095 mm2). Release 1.1 carries both. Branch
+  `clock-branches`, merged into main as d40d0eb, sizes the buffers under
+  each gate copy to their load and adds a step to the timing ECO (its run
+  record "Clock gate branches: buffers sized to their load"). Its base
+  revision signed off in run 19 with +0.054 ns of setup and +0.066 ns of
+  hold, 206.2 mW against 272.8 mW (64.6 mW in the clock tree against 130.9
+  mW) and 1.449 mm2 of cells against 1.578 mm2. The tie cells were not
+  changed.
 - Antennas under a stricter deck than the kit's (a diffusion protects a
   gate only where the layers up to the one judged join it, not through a
   higher metal), run as a probe on run 16's
