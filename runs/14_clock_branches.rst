@@ -199,8 +199,11 @@ The floorplan check, the clock insertion delay, the four-state check, the
 scan shift simulation of all 8 chains, the ECO margin and shift power
 passed on run 19's base. Run 19's ECO revision was built from that base
 (FLW-0818: 41 cells added, 0 moved, 40 removed, 2 antenna diodes added, 17
-nets rerouted). When this record was written its sign-off run had begun; the ECO revision
-of this branch is not signed off yet, and no run from an empty build
-folder has yet rebuilt the branch's state in one piece (runs 18 and 19
-together cover every stage).
-
+nets rerouted). Its sign-off, ``make signoff-eco SIGNOFF_ARGS=--record``
+on run 19's build folder, ended with ``SIGNOFF PASS sgm_engine_eco: 30
+passed; not applicable: rebuilt, levels, faults, record``, and the project's
+own checks on the ECO database passed (clock insertion delay 2.603 ns). The
+machine that held run 19's build folder was replaced before its sign-off
+rows were copied into runs/signoff.csv, so the rows of this branch's state
+come from run 21, which rebuilds it from an empty build folder (runs 18 and
+19 together cover every stage, but no single run of them does).

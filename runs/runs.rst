@@ -130,7 +130,10 @@ and its sign-off row the base's whole ``signoff run``, which failed on
 setup alone; its ECO revision was stopped. Run 19 takes run 18's stages 1 to
 5 and redoes the timing ECO stage onwards with commit 898f7e6 (a buffer
 beside a driver that has no larger size on a failing path); its sign-off row
-is the base's whole ``signoff run`` (SIGNOFF PASS).
+is the base's whole ``signoff run`` (SIGNOFF PASS). Its ECO revision
+passed sign-off too (SIGNOFF PASS). Run 20, the rebuild of commit d40d0eb
+from an empty build folder, was stopped in detailed routing when its machine
+was replaced, and has no row.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -31,9 +31,12 @@ buffers weak drivers on failing paths (run record "Clock gate branches:
 buffers sized to their load"). Its base revision signed off in run 19
 (`SIGNOFF PASS sgm_engine: 29 passed`, setup +0.054 ns, hold +0.066 ns,
 206.2 mW against 272.8 mW), which began at the timing ECO stage on run
-18's first five stages. The ECO revision of run 19 and run 20, the
-rebuild of commit d40d0eb from an empty build folder, had not finished
-their sign-off when this was written, so the targets table below still
+18's first five stages, and run 19's ECO revision signed off too
+(`SIGNOFF PASS sgm_engine_eco: 30 passed`). Run 20, the rebuild of commit
+d40d0eb from an empty build folder, was in detailed routing when its
+machine was replaced, and run 19's build folder went with it. Run 21
+rebuilds commit 026465b (the inputs of `make signoff` are those of
+d40d0eb) from an empty build folder; until it ends, the targets table below
 gives release 1.1's figures.
 
 Release 1.1 is tagged v1.1. Its figures come from run 17 (run record
@@ -152,7 +155,7 @@ Open:
 - The sign-off bench takes twelve runs, so the ECO revision's other five
   base runs stand in the project's own script (signoff/pending, a `tool:`
   row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df,
-  bb86330 and d40d0eb with all seventeen runs in the design file: the design check
+  bb86330, d40d0eb and 026465b with all seventeen runs in the design file: the design check
   still stops at twelve, while the bench check passes all seventeen.
 - Setup at slow has +0.047 ns (runs 16 and 17) on
   `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
