@@ -38,6 +38,8 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 18     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          14_clock_branches
 18     e158c31   sign-off        -0.069       -0.069    +0.066      0           0          n/a          14_clock_branches
 19     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       14_clock_branches
+21     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          14_clock_branches
+21     e158c31   detailed route  not read     not read  not read    0           0 router   n/a          14_clock_branches
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -134,6 +136,13 @@ is the base's whole ``signoff run`` (SIGNOFF PASS). Its ECO revision
 passed sign-off too (SIGNOFF PASS). Run 20, the rebuild of commit d40d0eb
 from an empty build folder, was stopped in detailed routing when its machine
 was replaced, and has no row.
+
+Run 21 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
+build folder in a fresh clone of commit 026465b, whose flow and RTL are
+those of d40d0eb. Its global-route row is the flow's own figure after
+repair (flow SDC), the same as run 18's. Its detailed route ended with 0
+violations; its timing was not read, since the timing ECO stage reads it
+and that stage had not ended when this table was written.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -36,8 +36,16 @@ buffers sized to their load"). Its base revision signed off in run 19
 d40d0eb from an empty build folder, was in detailed routing when its
 machine was replaced, and run 19's build folder went with it. Run 21
 rebuilds commit 026465b (the inputs of `make signoff` are those of
-d40d0eb) from an empty build folder; until it ends, the targets table below
-gives release 1.1's figures.
+d40d0eb) with `make signoff SIGNOFF_ARGS=--record` on 8 threads from an
+empty build folder. When this was written it had finished stages 1 to 5:
+global route with 0 overflow, setup -0.060 ns (TNS -0.321 ns) and hold
++0.024 ns after the flow's repair, the same figures as run 18's, and
+detailed route with 0 violations (1 h 55 min); its timing ECO stage was
+running, and neither revision of run 21 had reached sign-off. The stage
+stamps keep the finished stages, so the same command in the same build
+folder resumes at the timing ECO stage. Until a whole run of main's state
+ends, the targets table below gives release 1.1's figures, and release 1.1
+is the signed-off state.
 
 Release 1.1 is tagged v1.1. Its figures come from run 17 (run record
 "Channel mouths: the timing ECO's new cells in their channels"): `make
@@ -141,7 +149,10 @@ Closed:
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power, ECO
   bench runs.
-- CI (`make ci`) passed on commit 04cfca1 (tag v1.1) in a fresh clone
+- CI (`make ci`) passed on commit 3964873 in a fresh clone with an empty
+  HOME on a new machine, in 21 minutes 33 seconds beside run 21's detailed
+  route, and on commit 026465b in 24 minutes 15 seconds beside run 21's
+  placement and clock tree. It passed on commit 04cfca1 (tag v1.1) in a fresh clone
   with an empty HOME, in 12 minutes 20 seconds beside the detailed route of
   another run, and before that on commit 15c04e7. It runs the flow
   through placement, and the floorplan check passes there with nothing
@@ -186,7 +197,12 @@ Open:
   "Channel mouths: the timing ECO's new cells in their channels"). The
   sign-off command's notes on closing (`signoff help closing`, version
   1.6d) let a ratio of up to 220 stand under this stricter deck, which
-  these shapes are within; the probe's result stays listed.
+  these shapes are within; the probe's result stays listed. The probe's
+  deck, made again outside the repository on a new machine, marks a
+  made-up layout whose diode joins a 300 um2 Metal2 net only through
+  Metal3 (Ant.b on Metal2), which the kit's deck passes; it has not been
+  run on the layout of main's current state (run 21 had not written its
+  GDS when this was written).
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The flow and sign-off read the platform copy of the standard-cell
