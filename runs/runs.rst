@@ -39,7 +39,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 18     e158c31   sign-off        -0.069       -0.069    +0.066      0           0          n/a          14_clock_branches
 19     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       14_clock_branches
 21     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          14_clock_branches
-21     e158c31   detailed route  not read     not read  not read    0           0 router   n/a          14_clock_branches
+21     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          14_clock_branches
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -140,9 +140,12 @@ was replaced, and has no row.
 Run 21 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty
 build folder in a fresh clone of commit 026465b, whose flow and RTL are
 those of d40d0eb. Its global-route row is the flow's own figure after
-repair (flow SDC), the same as run 18's. Its detailed route ended with 0
-violations; its timing was not read, since the timing ECO stage reads it
-and that stage had not ended when this table was written.
+repair (flow SDC), the same as run 18's. Its detailed-route row is the timing
+ECO's figure before repair on extracted wires (setup at slow, hold at
+fast), the same as run 18's. After the timing ECO's second round the
+stage reported setup +0.054 ns at slow and hold +0.061 ns at fast (FLW-0971,
+0 routing violations), as in run 19. Neither revision of run 21 had been
+signed off when this table was written, so it has no sign-off row.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

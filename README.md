@@ -37,13 +37,15 @@ d40d0eb from an empty build folder, was in detailed routing when its
 machine was replaced, and run 19's build folder went with it. Run 21
 rebuilds commit 026465b (the inputs of `make signoff` are those of
 d40d0eb) with `make signoff SIGNOFF_ARGS=--record` on 8 threads from an
-empty build folder. When this was written it had finished stages 1 to 5:
-global route with 0 overflow, setup -0.060 ns (TNS -0.321 ns) and hold
-+0.024 ns after the flow's repair, the same figures as run 18's, and
-detailed route with 0 violations (1 h 55 min); its timing ECO stage was
-running, and neither revision of run 21 had reached sign-off. The stage
-stamps keep the finished stages, so the same command in the same build
-folder resumes at the timing ECO stage. Until a whole run of main's state
+empty build folder. When this was written it had finished its first
+stages: global route with 0 overflow and, after the flow's repair, setup
+-0.060 ns (TNS -0.321 ns) and hold +0.024 ns, as in run 18; detailed route
+with 0 violations (1 h 55 min); and the timing ECO stage, which took setup
+from -0.094 ns to +0.054 ns at slow and hold from -0.036 ns to +0.061 ns at
+fast on its own extraction with 0 routing violations, as in runs 18 and 19.
+Neither revision of run 21 had reached sign-off. The stage stamps keep the
+finished stages, so the same command in the same build folder resumes
+after them. Until a whole run of main's state
 ends, the targets table below gives release 1.1's figures, and release 1.1
 is the signed-off state.
 
