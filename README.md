@@ -202,9 +202,9 @@ Open:
   these shapes are within; the probe's result stays listed. The probe's
   deck, made again outside the repository on a new machine, marks a
   made-up layout whose diode joins a 300 um2 Metal2 net only through
-  Metal3 (Ant.b on Metal2), which the kit's deck passes; it has not been
-  run on the layout of main's current state (run 21 had not written its
-  GDS when this was written).
+  Metal3 (Ant.b on Metal2), which the kit's deck passes; on run 21's base
+  GDS (50 min) it marks 8 gate shapes (Ant.b: 2 on Metal2, 4 on Metal3, 2
+  on Metal4), whose ratios and nets were not read before this landed.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The flow and sign-off read the platform copy of the standard-cell
