@@ -188,7 +188,7 @@ ci:
 	scripts/held_data.sh
 	scripts/port_trace.sh --check
 	$(MAKE) --no-print-directory eco-rtl
-	scripts/eco_bench.sh
+	signoff run signoff/sgm_engine_eco.toml --only design,bench -j 8 --out build/signoff/function_eco
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb

@@ -92,14 +92,6 @@ modes = ["shift"]
 output_ns = [0.0, 9.0]
 load_ff = 10
 
-# BASE RUNS BEYOND THE TWELVE
-# The bench takes twelve runs. The base runs that design_eco.json leaves out
-# run here on the ECO revision's RTL.
-[[extra_bench]]
-top = "sgm_engine_tb"
-files = ["tests/tb/sgm_engine_tb.sv"]
-plusargs = ["+test=parameter_change +revision=eco", "+test=commit_boundary +revision=eco", "+test=register_reset +revision=eco", "+test=stall_clear_reset +revision=eco", "+test=registers +revision=eco"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -69,7 +69,10 @@ module sgm_engine_tb;
 
   // RUN SELECTION
 
-  string test_name;
+  string test_list;                         // sequences of the run, separated by commas
+  string test_name;                         // the sequence under way
+  string sequences [$];
+  int sequence_errors;
   string revision;
   bit eco_revision;
   int seed;
@@ -107,9 +110,17 @@ module sgm_engine_tb;
     end
   endtask
 
+  // Each sequence draws from the seed's own stream, as it does in a run of its own
+  function automatic void seed_random();
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+    if (random_state == 0)
+      random_state = 1;
+  endfunction
+
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    test_name = test_list;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("revision=%s", revision))
@@ -121,9 +132,7 @@ module sgm_engine_tb;
       trace_from = -1;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -1;
-    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-    if (random_state == 0)
-      random_state = 1;
+    seed_random();
     reg_period_ns = 20.0;
     reg_phase_ns = 2.9 + 1.3 * (seed % 11);
     errors = 0;
@@ -317,7 +326,7 @@ module sgm_engine_tb;
     source_cycle = 0;
   endtask
 
-  initial begin
+  task automatic reset_bench_state();
     for (int i = 1; i <= STAGES; i++)
       stage[i] = -1;
     for (int b = 0; b < MAX_BEATS; b++) begin
@@ -380,7 +389,9 @@ module sgm_engine_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 8'd0;
-  end
+  endtask
+
+  initial reset_bench_state();
 
   function automatic bit gap_allows();
     if (forced_gap_cycles > 0 && next_beat == forced_gap_beat) begin
@@ -518,7 +529,7 @@ module sgm_engine_tb;
   int bank_pause [MAX_BANK_HOLDS];
   int bank_outcomes [4];
 
-  initial begin
+  task automatic reset_eco_state();
     two_bit_credits = 1'b0;
     directed_return = -1;
     credited_ahead = 0;
@@ -558,7 +569,11 @@ module sgm_engine_tb;
     bank_current = 0;
     bank_left = 0;
     bank_outcomes = '{0, 0, 0, 0};
-  end
+    window_first.delete();
+    window_last.delete();
+  endtask
+
+  initial reset_eco_state();
 
   task automatic add_plan(input pause_event_t event_kind, input int beat, input int delay, input int length);
     if (plan_count == MAX_PLANS) begin
@@ -1095,13 +1110,8 @@ module sgm_engine_tb;
   realtime core_release_time;
 
   initial begin
-    reg_checks = 1'b0;
     reg_ack_seen = 1'b0;
     register_reset_applied = 1'b0;
-    ack_stall_high = 0;
-    req_stall_low = 0;
-    ack_rise_time = 0;
-    core_release_time = 0;
   end
 
   always @(posedge reg_ack) begin
@@ -1201,12 +1211,19 @@ module sgm_engine_tb;
   int stall_reads;
   int stall_reads_nonzero;
 
-  initial begin
+  task automatic reset_register_state();
+    reg_checks = 1'b0;
+    ack_stall_high = 0;
+    req_stall_low = 0;
+    ack_rise_time = 0;
+    core_release_time = 0;
     clear_low = 0;
     clear_high = 0;
     stall_reads = 0;
     stall_reads_nonzero = 0;
-  end
+  endtask
+
+  initial reset_register_state();
 
   task automatic stall_read_check();
     logic [31:0] value;
@@ -1363,11 +1380,50 @@ module sgm_engine_tb;
     report_holds();
     $display("beats in %0d, out %0d, lost %0d, latency checked %0d, largest selector buffer %0d",
              beats_in, beats_out, beats_lost, latency_checked, max_buffer);
-    if (errors == 0)
-      $display("BENCH PASS");
+    if (errors > sequence_errors)
+      $display("BENCH FAIL [%s] %0d errors", test_name, errors - sequence_errors);
     else
-      $display("BENCH FAIL [%s] %0d errors", test_name, errors);
-    $finish;
+      $display("sequence %s ended with no error", test_name);
+  endtask
+
+  // Both resets are asserted between the sequences of a run. The next
+  // sequence starts from the bench's start values, with its random stream and
+  // the phase of the two clocks as at time 0, so that it plays as in a run of
+  // its own.
+  task automatic restart_engine();
+    longint clk_ps;
+    longint reg_clk_ps;
+    longint common_ps;
+    longint now_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    real now_ns;
+    watchdog_cycles = 0;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_clk(4);
+    wait_reg_clk(2);
+
+    clk_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    reg_clk_ps = longint'($rtoi(reg_period_ns * 1000.0 + 0.5));
+    a = clk_ps;
+    b = reg_clk_ps;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    common_ps = clk_ps / a * reg_clk_ps;
+    now_ns = $realtime;
+    now_ps = longint'($rtoi(now_ns * 1000.0 + 0.5));
+    #((real'(common_ps - now_ps % common_ps) + 10.0) / 1000.0);
+    reset_bench_state();
+    reset_eco_state();
+    reset_register_state();
+    seed_random();
   endtask
 
   // RUNS
@@ -2148,39 +2204,58 @@ module sgm_engine_tb;
   initial begin
     watchdog_cycles = 0;
     #0.01;
-    $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns from %0.1f ns",
-             test_name, seed, period_ns, reg_period_ns, reg_phase_ns);
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_list.len(); i++)
+        if (i == test_list.len() || test_list[i] == ",") begin
+          sequences.push_back(test_list.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     if (revision != "base" && revision != "eco") begin
       fail({"unknown revision ", revision});
       $display("BENCH FAIL");
       $finish;
     end
-    if (eco_revision)
-      $display("ECO revision: sum_credit returns 0 to 3 credits, sum_pause holds the next cycle");
-    case (test_name)
-      "workload": run_workload();
-      "input_gaps": run_input_gaps();
-      "credit_stress": run_credit_stress();
-      "strip_flush": run_strip_flush();
-      "gap_latency": run_gap_latency();
-      "odd_widths": run_odd_widths();
-      "parameter_change": run_parameter_change();
-      "commit_boundary": run_commit_boundary();
-      "core_reset": run_core_reset();
-      "register_reset": run_register_reset();
-      "stall_clear_reset": run_stall_clear_reset();
-      "registers": run_registers();
-      "eco_credits": run_eco_credits();
-      "eco_pause_steady": run_eco_pause_steady();
-      "eco_pause_boundary": run_eco_pause_boundary();
-      "eco_pause_bank_hold": run_eco_pause_bank_hold();
-      "eco_pause_random": run_eco_pause_random();
-      default: begin
-        fail({"unknown run ", test_name});
-        $display("BENCH FAIL");
-        $finish;
-      end
-    endcase
+    foreach (sequences[index]) begin
+      if (index > 0)
+        restart_engine();
+      test_name = sequences[index];
+      sequence_errors = errors;
+      $display("run %s, seed %0d, clk %0.3f ns, reg_clk %0.1f ns from %0.1f ns",
+               test_name, seed, period_ns, reg_period_ns, reg_phase_ns);
+      if (eco_revision)
+        $display("ECO revision: sum_credit returns 0 to 3 credits, sum_pause holds the next cycle");
+      case (test_name)
+        "workload": run_workload();
+        "input_gaps": run_input_gaps();
+        "credit_stress": run_credit_stress();
+        "strip_flush": run_strip_flush();
+        "gap_latency": run_gap_latency();
+        "odd_widths": run_odd_widths();
+        "parameter_change": run_parameter_change();
+        "commit_boundary": run_commit_boundary();
+        "core_reset": run_core_reset();
+        "register_reset": run_register_reset();
+        "stall_clear_reset": run_stall_clear_reset();
+        "registers": run_registers();
+        "eco_credits": run_eco_credits();
+        "eco_pause_steady": run_eco_pause_steady();
+        "eco_pause_boundary": run_eco_pause_boundary();
+        "eco_pause_bank_hold": run_eco_pause_bank_hold();
+        "eco_pause_random": run_eco_pause_random();
+        default: begin
+          fail({"unknown run ", test_name});
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL [%s] %0d errors", test_list, errors);
+    $finish;
   end
 
 endmodule

@@ -43,13 +43,21 @@ stages: global route with 0 overflow and, after the flow's repair, setup
 with 0 violations (1 h 55 min); and the timing ECO stage, which took setup
 from -0.094 ns to +0.054 ns at slow and hold from -0.036 ns to +0.061 ns at
 fast on its own extraction with 0 routing violations, as in runs 18 and 19.
-Neither revision of run 21 had reached sign-off. The stage stamps keep the
-finished stages, so the same command in the same build folder resumes
-after them. Until a whole run of main's state
-ends, the targets table below gives release 1.1's figures, and release 1.1
-is the signed-off state.
+Neither revision of run 21 had reached sign-off, and its build folder was
+lost with its machine. Run 22 rebuilds main's layout from an empty build
+folder on commit b309180, whose layout inputs are those of d40d0eb, and is
+to be signed off on the commit that carries the ECO bench's merged runs
+(run record "ECO bench: seventeen sequences in twelve runs"), which
+changes no layout input. Until a whole run of main's state ends, the
+targets table below gives release 1.1's figures, and release 1.1 is the
+signed-off state.
 
-Release 1.1 is tagged v1.1. Its figures come from run 17 (run record
+| release | commit | run | base | ECO revision |
+|---|---|---|---|---|
+| 1.0 | 4e327ab | 12 and 13 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.1 | 941afef | 17 | SIGNOFF PASS | SIGNOFF PASS |
+
+Release 1.1's figures come from run 17 (run record
 "Channel mouths: the timing ECO's new cells in their channels"): `make
 signoff SIGNOFF_ARGS=--record` on 8 threads from an empty build folder in a
 fresh clone of commit 941afef, which merged branch `mouth-fix` into main.
@@ -62,13 +70,13 @@ fresh clone of commit 941afef, which merged branch `mouth-fix` into main.
   byte-identical to those of run 16, the candidate run on branch
   `mouth-fix` (commit 3926412), and its sign-off figures equal run 16's.
 
-The commits between 941afef and v1.1 change documents, the pending list's
-text and the CI target (`make ci` judges the placed database); the inputs
-of `make signoff` are those of run 17.
+The commits after 941afef up to 04cfca1 change documents, the pending
+list's text and the CI target (`make ci` judges the placed database); the
+inputs of `make signoff` are those of run 17.
 
-Release 1.0 is tagged v1.0 (commit 4e327ab) with the figures of runs 12 and
-13 (run record "Setup closure and release 1.0"): both revisions signed
-off, with five channel mouths over 60% as its one open target.
+Release 1.0 has the figures of runs 12 and 13 (run record "Setup closure
+and release 1.0"): both revisions signed off, with five channel mouths over
+60% as its one open target.
 
 ## Targets and results
 
@@ -111,15 +119,18 @@ database. The port trace is `scripts/port_trace.sh` and
 
 Both revisions are signed off (runs 16 and 17, and for release 1.0 runs 12 and
 13), and every target of the requirements is met. Every open item stands in
-signoff/pending or in the list below.
+the list below; the pending list is empty and removed.
 
 Closed:
 
 - Both revisions' function: specification, interface, review table (R1 to
   R18), hold-loop record with the ECO revision's change, reference model
   and bank schedule model, RTL of every unit, and the testbench with 12
-  bench runs for each revision. The ECO revision's five base runs beyond
-  the bench check's twelve run in `scripts/eco_bench.sh`.
+  bench runs for each revision. The ECO revision's twelve runs hold all
+  seventeen sequences: five runs play a base sequence and then a
+  register-port sequence, with both resets between them (run record "ECO
+  bench: seventeen sequences in twelve runs"), and a fault that only the
+  second sequence of such a run catches fails the bench check.
 - Setup: the timing ECO's rounds after the first only size cells, so
   their repairs hold once routed (run 11 had lost 0.515 ns there), and it
   repairs to a margin of 0.05 ns (+0.047 ns at sign-off in runs 16 and 17, against
@@ -149,12 +160,11 @@ Closed:
   project's SDC, and port-path slacks within 0.0001 ns.
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
-  floorplan check, crossing-register check, ECO margin, shift power, ECO
-  bench runs.
+  floorplan check, crossing-register check, ECO margin, shift power.
 - CI (`make ci`) passed on commit 3964873 in a fresh clone with an empty
   HOME on a new machine, in 21 minutes 33 seconds beside run 21's detailed
   route, and on commit 026465b in 24 minutes 15 seconds beside run 21's
-  placement and clock tree. It passed on commit 04cfca1 (tag v1.1) in a fresh clone
+  placement and clock tree. It passed on commit 04cfca1 (release 1.1's documents) in a fresh clone
   with an empty HOME, in 12 minutes 20 seconds beside the detailed route of
   another run, and before that on commit 15c04e7. It runs the flow
   through placement, and the floorplan check passes there with nothing
@@ -165,11 +175,6 @@ Closed:
 
 Open:
 
-- The sign-off bench takes twelve runs, so the ECO revision's other five
-  base runs stand in the project's own script (signoff/pending, a `tool:`
-  row). Tried again on signoff 1.6d at commits 722eba1, fbfa2df,
-  bb86330, d40d0eb and 026465b with all seventeen runs in the design file: the design check
-  still stops at twelve, while the bench check passes all seventeen.
 - Setup at slow has +0.047 ns (runs 16 and 17) on
   `u_lane[1].u_datapath.u_aggregator_vertical.partial_stage3[0]`, whose
   last gate, an `sg13g2_o21ai_1`, drives 45 fF with a 0.71 ns slew. The
@@ -224,7 +229,7 @@ Open:
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | scripts/ | the project's own checks and generators |
-| signoff/ | sign-off configuration, locked limits, IR feed points and the pending list |
+| signoff/ | sign-off configuration, locked limits and IR feed points |
 | doc/ | specification, interface, design review, hold-loop record, integration notes |
 | runs/ | table of runs, run records, layout pictures, sign-off figures |
 
@@ -244,7 +249,7 @@ The test command, which CI runs:
 It runs the reference model's self-test and the bank schedule model, `signoff
 run --only lock,design,bench,coverage,mutants`, the four-state reset check,
 the crossing-register check, the held-data check, the port trace replay,
-the ECO revision's five base runs beyond the bench's twelve,
+`signoff run --only design,bench` of the ECO configuration,
 the flow through placement, `signoff run --early` on that database
 and the floorplan check.
 
