@@ -129,8 +129,8 @@ signoff-early:
 # SIGN-OFF
 # Both revisions: the base is built and signed off, and the ECO revision is
 # made from the base's final database while the base's checks run, then
-# signed off. Every check runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# signed off beside them. Every check runs even when an earlier one fails,
+# and the target fails at the end if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
 
@@ -138,13 +138,13 @@ signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	wait $$base || status=1; \
-	cat $(BUILD)/signoff_base.log; \
 	if [ -f $(ECO_RESULTS)/6_final.odb ]; then \
 		$(MAKE) --no-print-directory signoff-eco || status=1; \
 	else \
 		echo "signoff: the ECO revision was not built, so it is not signed off"; status=1; \
 	fi; \
+	wait $$base || status=1; \
+	cat $(BUILD)/signoff_base.log; \
 	exit $$status
 
 # One revision: the sign-off command and the project's own checks on its

@@ -257,8 +257,8 @@ and the floorplan check.
 whole sign-off of the base and the project's own checks of its final
 database (floorplan, clock insertion delay, four-state reset check on the
 final netlist, scan shift simulation, ECO margin, shift power), builds the
-ECO revision from the base's final database meanwhile, and then signs off
-the ECO revision with the same own checks. `make signoff-base` and `make
+ECO revision from the base's final database meanwhile, and signs off the
+ECO revision with the same own checks while the base's checks still run. `make signoff-base` and `make
 signoff-eco` run one revision's checks. `make power-sources` regenerates
 the IR feed points from the floorplan.
 `make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv.
