@@ -221,3 +221,17 @@ flow):
   -limit 0`` on the ECO's sign-off folder). The worst setup path of the ECO
   revision is the base's, at +0.047 ns, and its sign-off passed (run record
   "Channel mouths: the timing ECO's new cells in their channels").
+
+Layout ECO and sign-off in release 1.2 (run 22, with the sized clock-gate
+branches):
+
+- The layout ECO on run 22's base database removed 40 cells and added 41,
+  moved none, added 2 antenna diodes and rerouted 17 nets, with no routing
+  or antenna violation left.
+- On the sign-off extraction at slow the base's decision flops kept
+  +0.5052 ns. In the ECO revision the ready flops keep +0.336 ns
+  (``g_decision[0].ready``), ``cost_ready`` +0.409 ns and the path from
+  ``sum_credit[0]`` to ``cost_ready`` +2.039 ns (``scripts/eco_margin.tcl
+  -limit 0`` on the ECO's sign-off folder). The ECO revision's worst setup
+  path is at +0.054 ns, and its sign-off passed (run record "Release 1.2:
+  the sized clock branches in one whole run").

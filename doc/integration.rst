@@ -90,8 +90,9 @@ chain      clock        length       ports
 7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of run 16's placed database, which the flow stitches
-by location, so they can move by a few flops between runs. Each chain ends on a
+The lengths are those of run 22's databases, which equal run 16's. The flow
+stitches the chains by location, so they can move by a few flops between
+runs. Each chain ends on a
 flop with a reset, and every scan port has its own buffer beside the pin.
 The flow reports the chains in ``scan_chains.rpt`` of the placement stage.
 
@@ -108,15 +109,15 @@ the 3% budget is what the block leaves.
 ======  ===============================  ===================================
 mode    power at typical                 source
 ======  ===============================  ===================================
-func    272.8 mW, of which 130.9 mW in   sign-off power with the workload
-        the clock tree                   run's activity, run 16 (both
+func    206.2 mW, of which 64.6 mW in    sign-off power with the workload
+        the clock tree                   run's activity, run 22 (both
                                          revisions)
-shift   63.7 mW, of which 26.2 mW in     ``scripts/shift_power.sh``: every
+shift   50.5 mW, of which 13.1 mW in     ``scripts/shift_power.sh``: every
         the clock tree                   chain shifting a random pattern at
-                                         25 MHz, run 16 (both revisions)
+                                         25 MHz, run 22 (both revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.22% on VDD and 0.16% on VSS (run 16, both revisions,
+The static drop is 0.17% on VDD and 0.11% on VSS (run 22, both revisions,
 sign-off ir with these feed points).
 
 Hand-off views

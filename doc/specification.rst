@@ -592,7 +592,8 @@ clock buffers from 0.223 to 0.096 mm2 and the clock tree's power in the
 placement estimate at typical, with the tool's default activity, from 105
 to 61 mW (4,113 of 4,140 buffers at ``sg13g2_buf_4``, 27 at
 ``sg13g2_buf_8``, worst slew at a register clock pin 65 ps at typical). On
-the signed-off base of run 19 the clock tree takes 64.6 mW of 206.2 mW,
-against 130.9 of 272.8 mW in run 17, and the worst clock pin slew is
-69.8 ps at typical (run record "Clock gate branches: buffers sized to their
-load").
+the signed-off base of run 22 (release 1.2) the clock tree takes 64.6 mW
+of 206.2 mW, against 130.9 of 272.8 mW in run 17, and the worst clock pin
+slew is 69.8 ps at typical (run records "Clock gate branches: buffers sized
+to their load" and "Release 1.2: the sized clock branches in one whole
+run").

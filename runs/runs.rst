@@ -40,6 +40,9 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 19     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       14_clock_branches
 21     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          14_clock_branches
 21     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          14_clock_branches
+22     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          16_release_1_2
+22     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          16_release_1_2
+22     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       16_release_1_2
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -146,6 +149,15 @@ fast), the same as run 18's. After the timing ECO's second round the
 stage reported setup +0.054 ns at slow and hold +0.061 ns at fast (FLW-0971,
 0 routing violations), as in run 19. Neither revision of run 21 had been
 signed off when this table was written, so it has no sign-off row.
+
+Run 22 is ``make gds`` and ``make eco`` on 8 threads from an empty build
+folder in a fresh clone of commit b309180, then ``make signoff
+SIGNOFF_ARGS=--record`` in the same folder on commit bff22ca, which changes
+no layout input, so that no layout stage was rebuilt (run 21's build folder
+was lost with its machine before its sign-off). Its global-route and
+detailed-route rows are the same figures as run 21's. Its sign-off row is
+the base's whole ``signoff run`` (SIGNOFF PASS), and its ECO revision
+passed too (SIGNOFF PASS).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
