@@ -131,12 +131,12 @@ Closed:
   (runs 16, 17 and 22).
 - Hand-off views: `make views` and `make views-eco` built GDS, abstract LEF,
   netlist, SDC per mode, and Liberty and SPEF for the slow, typical and fast
-  corners of both revisions on run 16 (commit 3926412) and again on run 17
-  (commit 941afef); the netlists, LEFs, Liberty files and SDC files of the
-  two runs are byte-identical. Each corner's Liberty is written in a session
-  of its own (`cost_ready` from `clk`, 1.33 ns in the fast view against 3.13
-  ns at slow, smallest load). The hand-off GDS of each revision is its
-  signed-off file byte for byte (compared on runs 16 and 17). The hand-off
+  corners of both revisions on run 22 (release 1.2, after its plain `make
+  signoff` of a5b344c), as they did on runs 16 and 17 for release 1.1. Each
+  corner's Liberty is written in a session of its own (`cost_ready` from
+  `clk` at the smallest load, 1.33 ns in run 22's fast view against 3.11 ns
+  at slow). The hand-off GDS of each revision is its signed-off file byte
+  for byte (compared on run 22, and on runs 16 and 17 before it). The hand-off
   SDC files stand alone: `flow/handoff_sdc.tcl` replaces each
   `at_mean_arrival` of the sign-off command's `sdc.tcl` by the reference pin
   that it chose with all three corners loaded. On run 12's base database the
