@@ -145,8 +145,9 @@ Closed:
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
   floorplan check, crossing-register check, ECO margin, shift power.
-- CI (`make ci`) passed on commit bff22ca in a fresh clone with an empty
-  HOME, in 8 minutes 16 seconds beside run 22's detailed route; it runs the
+- CI (`make ci`) passed on commit bcd8860 in a fresh clone with an empty
+  HOME, in 8 minutes 30 seconds on an otherwise idle machine, and on commit
+  bff22ca in 8 minutes 16 seconds beside run 22's detailed route; it runs the
   ECO configuration's design and bench checks in place of the former
   script. It passed on commit 3964873 in a fresh clone with an empty
   HOME on a new machine, in 21 minutes 33 seconds beside run 21's detailed
