@@ -75,6 +75,6 @@ With the merged runs, the ECO configuration's coverage and mutants checks
 pass (``--only coverage,mutants -j 4``), with the three survivors of the run
 record "Mutants: three survivors", and the base configuration's design,
 bench, coverage and mutants checks pass with the changed bench (its runs
-are unchanged). Not checked
-here: the gate-level runs of the merged runs, which run in the release's
-whole sign-off.
+are unchanged, so the base needs no merged run). The gate-level runs of the
+merged runs passed in the release's whole sign-off (run record "Release
+1.2: the sized clock branches in one whole run", ``gatesim`` 24 of 24).

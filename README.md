@@ -45,8 +45,8 @@ revisions with the record check (`SIGNOFF PASS sgm_engine: 29 passed`,
 
 - The base revision is signed off: `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 22).
 - The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 22).
-- The lock check has nothing to compare in a clone without the locked
-  limits beside it. In the project's own checkout it passed for both
+- The lock check found no locked limits to compare in run 22's clone.
+  Run where the locked limits are present, it passed for both
   configurations on the same commit.
 - The project's own checks passed on both final databases, and every
   target of the requirements is met.
@@ -185,6 +185,10 @@ Open:
   fix, a diode at each marked gate or a layer change of the long segment,
   comes with the next layout change. Run 16's base GDS read 8 shapes on 3
   nets at 200.4 to 203.7.
+- The plain `make signoff` of release 1.2's commit ran in run 22's own
+  build folder, where it rebuilt no layout stage. A plain run of that
+  commit from a clean checkout with an empty build folder has not been
+  made, and neither has a rebuild on another machine.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The flow and sign-off read the platform copy of the standard-cell
