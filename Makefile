@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(BUILD)/objects/$(VARIANT)
 
 .PHONY: synth floorplan place cts detail-route route final gds views ci-flow ci \
-	timing-place timing-cts timing-route timing-final check-floorplan clock-latency \
+	timing-place timing-cts timing-route timing-final check-floorplan clock-latency antenna-margin \
 	pictures power-sources signoff-early signoff signoff-base signoff-eco clean-flow eco-rtl
 
 # FLOW STAGES
@@ -159,6 +159,8 @@ signoff-base:
 	SCAN_BUILD=$(CURDIR)/build/scan_final scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/eco_margin.tcl build/signoff/sgm_engine || status=1; \
 	POWER_BUILD=$(CURDIR)/build/shift_power scripts/shift_power.sh $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory antenna-margin ANTENNA_DB=$(RESULTS)/6_final.odb \
+		ANTENNA_OUT=$(CURDIR)/build/antenna_final || status=1; \
 	exit $$status
 
 signoff-eco:
@@ -170,7 +172,22 @@ signoff-eco:
 	XCHECK_BUILD=$(CURDIR)/build/xcheck_eco scripts/xcheck.sh $(ECO_RESULTS)/6_final.v || status=1; \
 	SCAN_BUILD=$(CURDIR)/build/scan_eco scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb || status=1; \
 	POWER_BUILD=$(CURDIR)/build/shift_power_eco scripts/shift_power.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory antenna-margin ANTENNA_DB=$(ECO_RESULTS)/6_final.odb \
+		ANTENNA_OUT=$(CURDIR)/build/antenna_eco || status=1; \
 	exit $$status
+
+# ANTENNA MARGIN
+# Every gate's ratios on the routed database, with none allowed within 10%
+# of the kit's rule.
+ANTENNA_DB ?= $(RESULTS)/6_final.odb
+ANTENNA_OUT ?= $(CURDIR)/build/antenna_final
+
+antenna-margin:
+	mkdir -p $(ANTENNA_OUT)
+	printf 'read_db %s\ncheck_antennas -verbose -report_file %s\n' $(ANTENNA_DB) $(ANTENNA_OUT)/antennas.rpt \
+		> $(ANTENNA_OUT)/antennas.tcl
+	openroad -no_splash -threads 8 -exit $(ANTENNA_OUT)/antennas.tcl > $(ANTENNA_OUT)/antennas.log 2>&1
+	python3 scripts/antenna_margin.py --margin 10 $(ANTENNA_OUT)/antennas.rpt
 
 # CI runs the flow through placement, where the chains are stitched and the
 # fence script has put the channel cells inside their fences, and judges

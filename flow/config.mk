@@ -11,28 +11,39 @@ export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 export SDC_FILE = $(CONSTRAINTS_DIR)/sgm_engine_flow.sdc
 export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 
-# MACROS
-# The SRAM views come from the PDK, whose Liberty gives the read data's
-# capacitance limit in the right unit.
+# LIBRARIES
+# Every stage reads the PDK's standard-cell Liberty (revision 0.1.4), the
+# one that sign-off and the project's scripts read, and not the platform's
+# older copy. The SRAM views come from the PDK too, whose Liberty gives the
+# read data's capacitance limit in the right unit.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # CORNERS
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 # SYNTHESIS
 # ABC's area script maps for delay here and met the clock where the speed
 # script missed it. The buffers that ABC leaves are removed at the floorplan.
+# ABC maps against the slow corner, which binds. At the typical corner with
+# the whole 7.5 ns it left 26-level ripple carries in the aggregators, which
+# missed by 0.23 ns at slow on Liberty 0.1.4. Its target is the period less
+# about 1.5 ns that it cannot see at slow: clock-to-output (0.56 ns), setup
+# (0.34 ns), the uncertainty (0.225 ns) and the skew and wires of the worst
+# paths.
+export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_keep.tcl
 
@@ -100,6 +111,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # the fences are lifted around it.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fences_lift.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_fences.tcl
+# Antennas are repaired after the route with a ratio margin, in the hook.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # TIMING ECO
 # Hold, slew and capacitance are repaired once more on the extracted wires

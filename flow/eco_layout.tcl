@@ -475,12 +475,14 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
 detailed_route {*}$route_args
 
 # ANTENNAS
+# Diodes go where a ratio comes within 10% of the rule, as after the main
+# route, so that the rerouted nets keep the same margin.
 set repairs 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $repairs < 3} {
-    repair_antennas
+while {$repairs < 3 && [repair_antennas -ratio_margin 10]} {
     detailed_route {*}$route_args
     incr repairs
 }
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set antennas [check_antennas]
 set violations [drt::detailed_route_num_drvs]
 set diodes 0

@@ -523,12 +523,14 @@ proc eco_round {round hold_margin setup_margin} {
         detailed_route {*}$route_args
 
         # ANTENNAS
+        # Diodes go where a ratio comes within 10% of the rule, as after the main
+        # route, so that the rerouted nets keep the same margin.
         set repairs 0
-        while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] && $repairs < 3} {
-            repair_antennas
+        while {$repairs < 3 && [repair_antennas -ratio_margin 10]} {
             detailed_route {*}$route_args
             incr repairs
         }
+        check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
         if {[check_antennas]} {
             utl::warn FLW 979 "Antenna violations are left after $repairs rounds of repair."
         }

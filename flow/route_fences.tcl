@@ -1,3 +1,15 @@
+# ANTENNAS
+# The router's own repair judges a ratio against the bare rule and left
+# gates at 99% of it. Here the repair takes 10% off every ratio, and the
+# stock repair of the stage is skipped. The fences are still lifted, so
+# that a diode at a macro input can be legalized.
+set repairs 0
+while {$repairs < 5 && [repair_antennas -ratio_margin 10]} {
+    detailed_route {*}$::all_args
+    incr repairs
+}
+utl::info FLW 961 "$repairs rounds of antenna repair with a ratio margin of 10%."
+
 # CHANNEL FENCES AFTER DETAILED ROUTING
 # The router's antenna repair legalizes its diodes, and a diode at a macro
 # input found no site inside a fence it did not belong to (DPL-0036 on nine

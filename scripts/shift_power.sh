@@ -9,7 +9,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${POWER_BUILD:-$root/build/shift_power}
 results=$root/build/flow/sgm_engine/base
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 export TMPDIR=/tmp
 
 fail() {
@@ -36,7 +35,7 @@ SCAN_DATABASE=$database SCAN_NETLIST=$netlist \
 # The chains are traced through empty macro boxes, but the simulation uses
 # the kit's behavioural SRAMs, since the macros stay enabled in shift mode
 # and their read data reaches the capture logic.
-stdcell_lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+stdcell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_libs=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib"

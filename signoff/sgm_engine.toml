@@ -1,16 +1,10 @@
-include = ["signoff/sgm_engine.limits.toml", "signoff/sgm_engine_power.toml"]
+include = ["signoff/sgm_engine.limits.toml", "signoff/sgm_engine_libraries.toml", "signoff/sgm_engine_power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/sgm_engine/base/1_2_yosys.v"
 odb = "build/flow/sgm_engine/base/6_final.odb"
 gds = "build/flow/sgm_engine/base/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"

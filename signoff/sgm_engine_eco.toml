@@ -1,4 +1,4 @@
-include = ["signoff/sgm_engine.limits.toml", "signoff/sgm_engine_power.toml"]
+include = ["signoff/sgm_engine.limits.toml", "signoff/sgm_engine_libraries.toml", "signoff/sgm_engine_power.toml"]
 design = "design_eco.json"
 
 [files]
@@ -20,12 +20,6 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 250
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
