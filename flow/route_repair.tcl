@@ -1,3 +1,15 @@
+# INCREMENTAL ROUTE
+# The incremental route reroutes only the nets that changed, and in run 23
+# it ended with overflow (GRT-0116) after the diodes, where the first route
+# of the stage had none. Every net is then routed again from the
+# repaired placement, and congestion left after that stops the stage.
+proc end_incremental_route {report} {
+    if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report.rpt} error]} {
+        utl::warn FLW 952 "Incremental global route failed ($error), every net routed again."
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/${report}_full.rpt
+    }
+}
+
 # REPAIR ON THE GLOBAL ROUTES
 # This replaces the stock repair of the stage, whose legalization runs before
 # new buffers beside the macro pins can join their channel fences.
@@ -20,7 +32,7 @@ if {[catch {detailed_placement} error]} {
     utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
     detailed_placement -max_displacement {2000 400}
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+end_incremental_route congestion_post_repair
 
 # ANTENNAS
 # Diodes go in before detailed routing, with a margin on the ratio, since
@@ -34,7 +46,7 @@ if {[catch {detailed_placement} error]} {
     utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
     detailed_placement -max_displacement {2000 400}
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+end_incremental_route congestion_post_antennas
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
