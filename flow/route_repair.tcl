@@ -1,15 +1,3 @@
-# INCREMENTAL ROUTE
-# The incremental route reroutes only the nets that changed, and in run 23
-# it ended with overflow (GRT-0116) after the diodes, where the first route
-# of the stage had none. Every net is then routed again from the
-# repaired placement, and congestion left after that stops the stage.
-proc end_incremental_route {report} {
-    if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report.rpt} error]} {
-        utl::warn FLW 952 "Incremental global route failed ($error), every net routed again."
-        global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/${report}_full.rpt
-    }
-}
-
 # REPAIR ON THE GLOBAL ROUTES
 # This replaces the stock repair of the stage, whose legalization runs before
 # new buffers beside the macro pins can join their channel fences.
@@ -32,21 +20,13 @@ if {[catch {detailed_placement} error]} {
     utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
     detailed_placement -max_displacement {2000 400}
 }
-end_incremental_route congestion_post_repair
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # ANTENNAS
-# Diodes go in before detailed routing, with a margin on the ratio, since
-# every later round costs another detailed route.
-source $::env(FLOW_SCRIPTS)/fences_lift.tcl
-repair_antennas -iterations 5 -ratio_margin 30
-source $::env(FLOW_SCRIPTS)/fences_restore.tcl
-global_route -start_incremental
-source $::env(FLOW_SCRIPTS)/fences.tcl
-if {[catch {detailed_placement} error]} {
-    utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
-    detailed_placement -max_displacement {2000 400}
-}
-end_incremental_route congestion_post_antennas
+# Diodes go in after the detailed route only (flow/route_fences.tcl). In
+# runs 23 and 24 the incremental route that legalized the diodes placed here
+# ended with overflow (GRT-0116), and routing every net again instead left
+# setup at -0.179 ns and 243 antenna violations.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
