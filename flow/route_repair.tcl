@@ -22,6 +22,27 @@ if {[catch {detailed_placement} error]} {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+# SECOND ROUND
+# The first round judges the nets that it changes before they are routed.
+# On the routes that followed, run 26 read setup -0.221 ns against the
+# round's own -0.070 ns (the scheduler's queue clock-gate enables, driven
+# through an o21ai_1 at a 0.94 ns slew, and lane 1's carries) and hold
+# -0.050 ns. A second round repairs on those routes.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+source $::env(FLOW_SCRIPTS)/fences_lift.tcl
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+source $::env(FLOW_SCRIPTS)/fences_restore.tcl
+source $::env(FLOW_SCRIPTS)/fences.tcl
+if {[catch {detailed_placement} error]} {
+    utl::warn FLW 950 "Legalization failed ($error); retried with a wider displacement."
+    detailed_placement -max_displacement {2000 400}
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
+
 # ANTENNAS
 # Diodes go in after the detailed route only (flow/route_fences.tcl). In
 # runs 23 and 24 the incremental route that legalized the diodes placed here
