@@ -2,13 +2,17 @@
 # The router's own repair judges a ratio against the bare rule and left
 # gates at 99% of it. Here the repair takes 10% off every ratio, and the
 # stock repair of the stage is skipped. The fences are still lifted, so
-# that a diode at a macro input can be legalized.
-set repairs 0
-while {$repairs < 5 && [repair_antennas -ratio_margin 10]} {
-    detailed_route {*}$::all_args
-    incr repairs
+# that a diode at a macro input can be legalized. The timing ECO and the
+# ECO layout source this script after their own antenna repair, and only
+# the detailed-route stage has the router's arguments.
+if {[info exists ::all_args]} {
+    set repairs 0
+    while {$repairs < 5 && [repair_antennas -ratio_margin 10]} {
+        detailed_route {*}$::all_args
+        incr repairs
+    }
+    utl::info FLW 961 "$repairs rounds of antenna repair with a ratio margin of 10%."
 }
-utl::info FLW 961 "$repairs rounds of antenna repair with a ratio margin of 10%."
 
 # CHANNEL FENCES AFTER DETAILED ROUTING
 # The router's antenna repair legalizes its diodes, and a diode at a macro
