@@ -43,6 +43,11 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 22     e158c31   global route    -0.060       -0.321    +0.024      0           not run    n/a          16_release_1_2
 22     e158c31   detailed route  -0.094       -0.548    -0.036      0           0 router   n/a          16_release_1_2
 22     e158c31   sign-off        +0.054       0.0       +0.066      0           0          53.85%       16_release_1_2
+23     e158c31   global route    n/a [#]_     n/a       n/a         GRT-0116    not run    n/a          17_liberty_0_1_4
+24     e158c31   global route    -0.179       -1.047    -0.041      0           not run    n/a          17_liberty_0_1_4
+25     e158c31   global route    -0.089       -0.562    -0.016      0           not run    n/a          17_liberty_0_1_4
+26     e158c31   global route    -0.221       -2.048    -0.050      0           not run    n/a          17_liberty_0_1_4
+27     e158c31   global route    -0.090       -0.123    +0.086      0           not run    n/a          17_liberty_0_1_4
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -159,6 +164,21 @@ detailed-route rows are the same figures as run 21's. Its sign-off row is
 the base's whole ``signoff run`` (SIGNOFF PASS), and its ECO revision
 passed too (SIGNOFF PASS).
 
+Runs 23 to 27 read the PDK's standard-cell Liberty 0.1.4 (run record
+"Release 1.3: the block on the PDK's standard-cell Liberty 0.1.4"). Each
+is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an empty build
+folder in a fresh clone, except run 25, a trial on 6 threads with ABC at
+the typical corner, stopped after the global route. Runs 23 (94aed5d) and
+24 (7a71325) ended the global-route stage in overflow at the incremental
+route after the diodes; run 24 then routed every net again, which gives its
+row, and was stopped in detailed routing. Run 26 (e89bd0d) leaves the
+diodes to the detailed route and was stopped there, and run 27 (e58af09)
+adds a second repair round on the global routes. Their global-route rows
+are the stage's last figures (flow SDC).
+
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
    route of its database had no overflow.
+
+.. [#] Stopped at the end of the global-route stage (GRT-0116); its repair
+   had reported -0.070 ns by its own count.

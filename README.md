@@ -12,8 +12,8 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 22 (release 1.2; the ECO revision's layout
-differs from it in 41 cells), drawn by `flow/picture.py`: the macro column
+Routed base revision of run 27 (Liberty 0.1.4, signed off; the ECO revision's layout
+differs from it in 43 added and 43 removed cells), drawn by `flow/picture.py`: the macro column
 on the east edge with its pair channels (cells in the colour of their
 memory unit) and the minima channel, the lanes in blue, green, orange and
 purple, the scheduler in red, the register port in black on the west edge
@@ -29,30 +29,62 @@ since the lanes are not fenced; the pins follow the stripes.
 | 1.0 | 4e327ab | 12 and 13 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | 941afef | 17 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | a5b344c | 22 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.3 (not released) | none | 27 | SIGNOFF PASS | SIGNOFF FAIL (slack, -0.0069 ns) |
 
-Release 1.2 is main's state with the sized clock-gate branches (run record
-"Clock gate branches: buffers sized to their load") and the ECO bench's
-seventeen sequences in twelve runs (run record "ECO bench: seventeen
-sequences in twelve runs"). Run 22 built every stage of both revisions from
-an empty build folder in a fresh clone of b309180 on 8 threads, and then
-`make signoff SIGNOFF_ARGS=--record` on bff22ca in the same folder judged
-both revisions. That commit changes no layout input, so the stage stamps
-kept every layout stage (run record "Release 1.2: the sized clock branches
-in one whole run"). Commit a5b344c adds run 22's rows to runs/signoff.csv,
-and a plain `make signoff` of it in run 22's folder passed for both
-revisions with the record check (`SIGNOFF PASS sgm_engine: 29 passed`,
-`SIGNOFF PASS sgm_engine_eco: 30 passed`).
+Release 1.3 moves the flow, both sign-off configurations and the project's
+own scripts from the platform's copy of the standard-cell Liberty (0.1.3)
+to the PDK's (0.1.4), and is to close both revisions on it (run record "Release
+1.3: the block on the PDK's standard-cell Liberty 0.1.4"). The PDK's copy
+gives nearly every input pin a capacitance range, whose upper end setup
+reads about 10% heavier, and run 22's layout read setup -0.231 ns on it.
+Synthesis now maps against the slow corner with a 6.0 ns target, the
+global-route stage repairs twice, the diodes come from the repair after
+the detailed route with a 10% ratio margin, and `make signoff` checks
+that margin. Run 27 is `make signoff SIGNOFF_ARGS=--record` on 8 threads
+from an empty build folder in a fresh clone of e58af09. Its clone got one
+change during the run, before the stage that needed it read it: the
+antenna loop of `flow/route_fences.tcl` runs only in the detailed-route
+stage (commit 3955218), which left the stage that had already run as it
+was. Release 1.3 is not declared: the ECO revision misses setup by
+0.0069 ns, so release 1.2 (a5b344c) stays the signed-off release and
+runs/signoff.csv keeps run 22's rows.
 
-- The base revision is signed off: `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 22).
-- The ECO revision is signed off: `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 22).
-- The lock check found no locked limits to compare in run 22's clone.
-  Run where the locked limits are present, it passed for both
-  configurations on the same commit.
-- The project's own checks passed on both final databases, and every
-  target of the requirements is met.
+- The base revision: `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 27).
+- The ECO revision fails the slack check: setup -0.0069 ns at slow from
+  `u_scheduler.path_read_column[17]` through the ECO's new `eco_155402`
+  (`sg13g2_nor3_1`) to `u_scheduler.g_decision[7].ready`, the one
+  failing endpoint. In the base that endpoint keeps 0.4010 ns, so the
+  margin that the requirements ask for holds, but the ECO's cones, at the
+  sizes that the ECO layout's placement-stage sizing chose, take more than
+  it. Every other check of the ECO revision passed up to LVS when this
+  was written, and its DRC was still running.
+- The lock check has no locked limits to compare in a clone. In the
+  project's checkout `signoff run --only lock,design,bench` passes with
+  the new configuration.
+- The project's own checks on the base's final database passed, except
+  the antenna ratio margin: 78 values lie within 10% of the kit's rule
+  (the worst 199.57 of 200 on Metal3 at
+  `u_memory_upper_right.u_pair[0].word[13]`/D), against 77 on run 22.
+  The router's repair with `-ratio_margin 10` left them, because it
+  found no violation after its first rounds.
 
-Release 1.1 (run 17, commit 941afef, with its documents up to 04cfca1) had
-the full-size clock buffers: 272.8 mW and 1.578 mm2 of cells, +0.047 ns of
+| figure | release 1.2 (run 22) | run 27, base, on 0.1.4 |
+|---|---|---|
+| standard-cell Liberty | platform copy, 0.1.3 | PDK, 0.1.4 |
+| setup at slow | +0.0541 ns | +0.0404 ns |
+| hold at fast | +0.0660 ns | +0.0562 ns |
+| power, functional (typical) | 206.2 mW, 64.6 mW in the clock tree | 208.0 mW, 65.6 mW in the clock tree |
+| cell area | 1.449 mm2 | 1.451 mm2 |
+| placed cells | 80,075 | 81,333 |
+| clock insertion delay (own, slow) | 2.603 ns | 2.574 ns |
+| hold-decision margin (own) | 0.5052 ns | 0.4010 ns |
+
+Release 1.2 (run 22, commit a5b344c) is the same RTL on the platform's
+Liberty 0.1.3, built from an empty build folder and judged by `make
+signoff SIGNOFF_ARGS=--record` on bff22ca in the same folder (run record
+"Release 1.2: the sized clock branches in one whole run"). Release 1.1
+(run 17, commit 941afef, with its documents up to 04cfca1) had the
+full-size clock buffers: 272.8 mW and 1.578 mm2 of cells, +0.047 ns of
 setup and +0.039 ns of hold (run record "Channel mouths: the timing ECO's
 new cells in their channels"). Release 1.0 has the figures of runs 12 and
 13 (run record "Setup closure and release 1.0"), with five channel mouths
@@ -60,49 +92,56 @@ over 60% as its one open target.
 
 ## Targets and results
 
-| target | required | base (run 22) | ECO revision (run 22) | state |
+| target | required | base (run 27) | ECO revision (run 27) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.054 ns | +0.054 ns | met |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.066 ns at fast | +0.066 ns at fast | met |
-| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions pass; port skew 0.159 ns | pass; port skew 0.159 ns | met |
-| clock pins | slew at most 150 ps at typical | 69.8 ps | 69.8 ps | met |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.040 ns | -0.007 ns | missed (ECO) |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.056 ns at fast | +0.056 ns at fast | met |
+| port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions pass; port skew 0.169 ns | pass; port skew see run 27 ns | met |
+| clock pins | slew at most 150 ps at typical | 87.5 ps | not read ps | met (base) |
 | electrical limits | Liberty's and the SDC's | every limit met | every limit met | met |
-| clock insertion delay | at most 3.0 ns over every sink | 2.603 ns (flow SPEF) | 2.603 ns | met |
-| DRC | clean, no waiver | clean with the kit's deck | clean | met |
+| clock insertion delay | at most 3.0 ns over every sink | 2.574 ns (flow SPEF) | not run at this writing ns | met (base) |
+| DRC | clean, no waiver | clean with the kit's deck | running at this writing | met (base) |
 | LVS | clean | pass | pass | met |
-| static IR drop per rail | 3% | 0.171% on VDD, 0.115% on VSS | the same | met |
-| power, functional mode | reported | 206.2 mW at typical, 64.6 mW of it in the clock tree | 206.2 mW, 64.6 mW in the clock tree | reported |
-| power, scan shift mode | reported | 50.5 mW at typical, 13.1 mW of it in the clock tree (`scripts/shift_power.sh`) | 50.5 mW, 13.1 mW in the clock tree | reported |
-| global and detailed route | no overflow, no violation | 0 overflow, 0 violations | 0 violations after the ECO route | met |
-| four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
-| scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
+| static IR drop per rail | 3% | 0.20% on VDD, 0.15% on VSS | pass | met |
+| power, functional mode | reported | 208.0 mW at typical, 65.6 mW of it in the clock tree | see run 27 | reported |
+| power, scan shift mode | reported | 50.9 mW at typical, 13.4 mW of it in the clock tree (`scripts/shift_power.sh`) | not run at this writing | reported |
+| global and detailed route | no overflow, no violation | 0 overflow, 0 violations | 0 routing violations after the ECO route | met |
+| antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 78 values within 10% | kit rule met; margin not run at this writing | margin missed |
+| four-state check of the final netlist | no control output unknown after reset | pass | not run at this writing | met (base) |
+| scan shift | every chain shifts | 8 chains pass | not run at this writing | met (base) |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
-| hold-decision margin for the ECO | at least 0.3 ns in the base | +0.5052 ns (`scripts/eco_margin.tcl`) | not required | met |
-| cells added or moved by the ECO | at most 250 | not applicable | 41 added, 0 moved (40 removed) | met |
-| starting utilization | 53% plus or minus 1 | 53.85% final | 53.85% | met |
-| channel mouths | at most 60% of the tracks | 58 to 59% on all seven | the same | met |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | +0.4010 ns (`scripts/eco_margin.tcl`) | not required | met |
+| cells added or moved by the ECO | at most 250 | not applicable | 43 added, 0 moved (43 removed) | met |
+| starting utilization | 53% plus or minus 1 | 53.81% final | not run at this writing | met (base) |
+| channel mouths | at most 60% of the tracks | 58 to 59% on all seven | not run at this writing | met (base) |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
-| planned size | 43,332 cells at four lanes (specification, Size) | 51,202 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | 51,260 | met |
+| planned size | 43,332 cells at four lanes (specification, Size) | 51,334 logic cells and flops in the synthesized netlist, under the ceiling of 62,000 | see run 27 | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 22's sign-off of commit bff22ca and runs/signoff.csv
-in commit a5b344c (run record "Release 1.2: the sized clock branches in one
-whole run"). The clock insertion delay, utilization, mouths, four-state,
-scan shift, margin and shift power come from the project's own checks on
-the same databases. The synthesized sizes and the bench figures equal those
-of runs 12 and 13. The port trace is `scripts/port_trace.sh` and
-`eco/port_trace_pins_low.sh` on the RTL.
+Figures come from run 27's sign-off of e58af09 (run record "Release 1.3: the block on the PDK's standard-cell
+Liberty 0.1.4"). The clock insertion delay, utilization, mouths,
+four-state, scan shift, margin, antenna margin and shift power come from
+the project's own checks on the same databases. The bench figures and the
+port trace (`scripts/port_trace.sh` and `eco/port_trace_pins_low.sh` on
+the RTL) do not depend on the layout and are those of the RTL, which is
+unchanged since release 1.0.
 
 ## Status
 
 Both revisions are signed off in release 1.2 (run 22), as they were in
-releases 1.1 (run 17) and 1.0 (runs 12 and 13), and every target of the
-requirements is met. Every open item stands in the list below, and the
-pending list is empty and removed.
+releases 1.1 (run 17) and 1.0 (runs 12 and 13), on the platform's Liberty
+0.1.3. On the PDK's Liberty 0.1.4 the base revision is signed off (run
+27) and the ECO revision is not, so release 1.3 stays open. Every open
+item stands in the list below. There is no pending list.
 
 Closed:
 
+- One library everywhere: the flow, both sign-off configurations and the
+  project's clock latency, ECO margin, shift power and scan scripts read
+  the PDK's standard-cell and SRAM Liberty (commit 94aed5d), and run 27's
+  sign-off scripts show the PDK's files (run record "Release 1.3: the
+  block on the PDK's standard-cell Liberty 0.1.4").
 - Both revisions' function: specification, interface, review table (R1 to
   R18), hold-loop record with the ECO revision's change, reference model
   and bank schedule model, RTL of every unit, and the testbench with 12
@@ -144,8 +183,13 @@ Closed:
   project's SDC, and port-path slacks within 0.0001 ns.
 - Own checks, each seen to fail on a bad input: four-state reset check,
   held-data check, port trace replay, scan shift simulation, clock latency,
-  floorplan check, crossing-register check, ECO margin, shift power.
-- CI (`make ci`) passed on commit bcd8860 in a fresh clone with an empty
+  floorplan check, crossing-register check, ECO margin, shift power,
+  antenna ratio margin.
+- CI (`make ci`) passed on commit e58af09, the flow and scripts of run 27,
+  in a fresh clone with an empty HOME, in 11 minutes 31 seconds beside run
+  27's detailed route, and on 7a71325 in 9 minutes 45 seconds beside run
+  24's global route. Later commits change the detailed-route hook, which
+  CI does not run, and documents. It passed on commit bcd8860 in a fresh clone with an empty
   HOME, in 8 minutes 30 seconds on an otherwise idle machine, and on commit
   bff22ca in 8 minutes 16 seconds beside run 22's detailed route; it runs the
   ECO configuration's design and bench checks in place of the former
@@ -163,42 +207,43 @@ Closed:
 
 Open:
 
-- Setup at slow has +0.054 ns (run 22) from
-  `u_lane[2].u_bypass.u_transfer.upper_left_delay[9][34]` to
-  `u_lane[2].u_datapath.u_aggregator_upper_left.partial_stage3[30]`. The
-  timing ECO repairs to 0.05 ns, so the margin is thin and would move with
-  any change near those nets.
-- Hold at fast has +0.066 ns (run 22, +0.039 ns in release 1.1) from
-  `cost_data[26]` to `cost_register[26]`, against the 50 ps uncertainty.
+- Setup at slow has +0.040 ns (run 27, +0.054 ns in release 1.2) from
+  `u_lane[1].u_bypass.u_transfer.upper_right_delay1[38]` to
+  `u_lane[1].u_datapath.u_aggregator_upper_right.partial_stage3[31]`. The
+  timing ECO repairs to 0.05 ns and stops once setup is at least half of
+  that, so the margin is thin and would move with any change near those
+  nets.
+- Hold at fast has +0.056 ns (run 27, +0.066 ns in release 1.2) from
+  `cost_data[144]` to `cost_register[144]`, against the 50 ps uncertainty.
+- Release 1.3's steps missed two of the job's intermediate aims: setup
+  after the global-route repair was -0.090 ns against release 1.2's
+  -0.060 ns, and before the timing ECO -0.102 ns against -0.094 ns (run
+  record "Release 1.3: the block on the PDK's standard-cell Liberty
+  0.1.4"). Detailed routing started anyway, and the reasons are in that
+  record.
+- Run 27's clone got commit 3955218's change to `flow/route_fences.tcl`
+  during the run, before the fill stage read it. A run of the release
+  commit from an empty build folder without such a change has not been
+  made, and neither has a plain `make signoff` of the release commit with
+  the record check, since run 27's rows were not committed.
+- The antenna probe with the stricter deck was not run on run 27's GDS.
+  On run 22's it marked 8 gate shapes on 3 nets at 200.18 to 206.00
+  against 200 (run record "Release 1.2: the sized clock branches in one
+  whole run"), which the kit's deck passes.
 - One tie cell per tied pin (0.095 mm2, run record "Closure of the base
-  revision by class") is unchanged in release 1.2.
-- Antennas under a stricter deck than the kit's (a diffusion protects a
-  gate at a layer only where the layers up to that one join it, not
-  through a higher metal), run as a probe outside the repository: on run
-  22's base GDS it marks 8 gate shapes on 3 nets at cumulative ratios of
-  200.18 (Metal4), 200.48 (Metal2) and 206.00 (Metal3, the `A_DIN[23]`
-  gates inside both macros of the upper-left pair 0) against 200 (run
-  record "Release 1.2: the sized clock branches in one whole run"). The
-  kit's deck in sign-off passes them. The allowance of 220 in the sign-off
-  command's notes on closing is written for nets that cross a hardened
-  block's edge, and this block is flat, so these shapes stay listed. Their
-  fix, a diode at each marked gate or a layer change of the long segment,
-  comes with the next layout change. Run 16's base GDS read 8 shapes on 3
-  nets at 200.4 to 203.7.
-- The plain `make signoff` of release 1.2's commit ran in run 22's own
-  build folder, where it rebuilt no layout stage. A plain run of that
-  commit from a clean checkout with an empty build folder has not been
-  made, and neither has a rebuild on another machine.
+  revision by class") is unchanged.
+- The `scan_en` tree, about 1,900 buffers by the count in the job that
+  opened release 1.3 (not counted again here), is unchanged.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
-- The flow and sign-off read the platform copy of the standard-cell
-  Liberty (revision 0.1.3), while the PDK carries 0.1.4. The kit's later
-  copy reads the decision margin 0.09 ns lower and setup elsewhere 0.24 ns
-  lower on run 10. The next job re-closes the block on the PDK's current
-  Liberty.
-- The lanes are placed as blocks, not as the plan's stripes.
+- The lanes are placed as blocks, not as the plan's stripes. The lane
+  carries stay the worst setup paths.
 - Three mutants in control logic survive, the same three as in the run
   record "Mutants: three survivors"; the mutants check passes with them.
+- `repair_antennas` returns true even when it finds nothing, so the
+  antenna loops after the detailed route and in each timing-ECO round run
+  the router for their full count of rounds (two and three extra passes in
+  run 27).
 
 ## Layout of the repository
 
@@ -237,12 +282,15 @@ and the floorplan check.
 `make signoff` rebuilds every stage from a clean checkout to GDS, runs the
 whole sign-off of the base and the project's own checks of its final
 database (floorplan, clock insertion delay, four-state reset check on the
-final netlist, scan shift simulation, ECO margin, shift power), builds the
+final netlist, scan shift simulation, ECO margin, shift power, antenna
+ratio margin), builds the
 ECO revision from the base's final database meanwhile, and signs off the
 ECO revision with the same own checks while the base's checks still run. `make signoff-base` and `make
 signoff-eco` run one revision's checks. `make power-sources` regenerates
 the IR feed points from the floorplan.
-`make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv.
+`make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make
+antenna-margin` lists every gate whose antenna ratio on the final database
+comes within 10% of the kit's rule (`scripts/antenna_margin.py`).
 
 The flow's stages are `make synth floorplan place cts detail-route route
 final gds`. `detail-route` ends at the detailed route, and `route` adds the
