@@ -86,11 +86,11 @@ not survive a scan shift.
 =========  ===========  ===========  ============================
 chain      clock        length       ports
 =========  ===========  ===========  ============================
-0 to 6     ``clk``      1,656-1,671  ``scan_in[k]``, ``scan_out[k]``
+0 to 6     ``clk``      1,658-1,670  ``scan_in[k]``, ``scan_out[k]``
 7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of run 27's databases (release 1.3). The flow
+The lengths are those of run 22's databases, which equal run 16's. The flow
 stitches the chains by location, so they can move by a few flops between
 runs. Each chain ends on a
 flop with a reset, and every scan port has its own buffer beside the pin.

@@ -185,7 +185,7 @@ fast for hold).
 ==================================  ==================  ==================  ==================
 figure                              run 22, 0.1.3       run 25, typical     run 23, slow
 ==================================  ==================  ==================  ==================
-synthesized cells, less ABC buffers 51,217              51,213              51,349
+logic cells, less ABC buffers       51,217              51,213              51,349
 effective utilization (floorplan)   58.0%               58.1%               59.2%
 setup after placement repair        -0.031 ns           -0.057 ns           -0.021 ns
 TNS after placement repair          -0.078 ns           -0.085 ns           -0.024 ns
@@ -391,7 +391,7 @@ figure                                run 22 base   run 27 base
 setup at slow                         +0.0541 ns    +0.0404 ns
 hold at fast                          +0.0660 ns    +0.0562 ns
 power, functional (typical)           206.2 mW      208.0 mW
-of it in the clock tree               64.6 mW      65.6 mW
+of it in the clock tree               64.6 mW       65.6 mW
 power, scan shift (typical, own)      50.5 mW       50.9 mW
 cell area                             1.449 mm2     1.451 mm2
 placed cells                          80,075        81,333

@@ -48,6 +48,8 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 25     e158c31   global route    -0.089       -0.562    -0.016      0           not run    n/a          17_liberty_0_1_4
 26     e158c31   global route    -0.221       -2.048    -0.050      0           not run    n/a          17_liberty_0_1_4
 27     e158c31   global route    -0.090       -0.123    +0.086      0           not run    n/a          17_liberty_0_1_4
+27     e158c31   detailed route  -0.102       -0.373    -0.162      0           0 router   n/a          17_liberty_0_1_4
+27     e158c31   sign-off        +0.040       0.0       +0.056      0           0          53.81%       17_liberty_0_1_4
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -174,7 +176,10 @@ route after the diodes; run 24 then routed every net again, which gives its
 row, and was stopped in detailed routing. Run 26 (e89bd0d) leaves the
 diodes to the detailed route and was stopped there, and run 27 (e58af09)
 adds a second repair round on the global routes. Their global-route rows
-are the stage's last figures (flow SDC).
+are the stage's last figures (flow SDC). Run 27's detailed-route row is the
+timing ECO's figure before repair, and its sign-off row is the base's
+whole ``signoff run`` (SIGNOFF PASS). Its ECO revision failed the slack
+check (-0.0069 ns), so no row of run 27 is in runs/signoff.csv.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
