@@ -238,7 +238,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(BUILD)/reports/eco \
 	OBJECTS_DIR=$(BUILD)/objects/eco
 ECO_SYNTH_INPUTS = eco/rtl.patch rtl/*.sv flow/config.mk flow/synth_keep.tcl constraints/sgm_engine_flow.sdc
-ECO_LAYOUT_INPUTS = $(ECO_RESULTS)/1_2_yosys.v flow/eco_layout.tcl flow/eco_cones.tcl flow/fences_lift.tcl \
+ECO_LAYOUT_INPUTS = $(ECO_RESULTS)/1_2_yosys.v flow/eco_layout.tcl flow/eco_cones.tcl flow/antenna_margin.tcl flow/fences_lift.tcl \
 	flow/fences_restore.tcl flow/route_fences.tcl flow/fastroute.tcl flow/parasitics.tcl \
 	$(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_1_fill.sdc
 

@@ -1,6 +1,38 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_SCRIPTS)/eco_cones.tcl
+source $::env(FLOW_SCRIPTS)/antenna_margin.tcl
+
+# ROUTED PARASITICS
+# Extracted as the timing ECO of the base flow reads its wires: in a session
+# of its own, with the technology LEF's via resistances, and the capacitance
+# scaled as sign-off scales the nominal rules (1.12 at slow, 0.88 at fast).
+proc read_routed_parasitics {odb spef {estimate 0}} {
+    set commands [list \
+        [list read_db $odb] \
+        {set lef [odb::dbDatabase_create]} \
+        {odb::read_lef $lef $::env(TECH_LEF)} \
+        {foreach layer [[$lef getTech] getLayers] {
+            if {[$layer getType] eq "CUT"} {
+                [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
+            }
+        }} \
+        {define_process_corner -ext_model_index 0 X} \
+        {extract_parasitics -ext_model_file $::env(RCX_RULES)} \
+        [list write_spef $spef]]
+    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << [join $commands \n] \
+        >@ stdout 2>@ stderr
+    # Under the extracted wires, the placement estimate gives wires to any
+    # net that sizing changes.
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
+        read_spef -corner $corner $spef.$corner
+        file delete $spef.$corner
+    }
+}
 
 set base $::env(ECO_BASE_DIR)
 read_db $base/6_final.odb
@@ -425,14 +457,6 @@ dict for {name state} $places {
 }
 check_placement -verbose
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name]
-            && [lrange [dict get $places $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-        incr moved
-    }
-}
 
 # GLOBAL ROUTE
 # Nets whose pins changed or whose cells moved lose their wires.
@@ -476,11 +500,135 @@ detailed_route {*}$route_args
 
 # ANTENNAS
 # Diodes go where a ratio comes within 10% of the rule, as after the main
-# route, so that the rerouted nets keep the same margin.
-set repairs 0
-while {$repairs < 3 && [repair_antennas -ratio_margin 10]} {
-    detailed_route {*}$route_args
-    incr repairs
+# route, so that the rerouted nets keep the same margin
+# (flow/antenna_margin.tcl).
+set repairs [repair_antenna_margin $route_args eco_layout 3]
+
+# SIZING ON ROUTED WIRES
+# At placement the patched paths read as met, and in run 27 the routed
+# patch then read -0.307 ns against the flow constraints and -0.0069 ns at
+# sign-off: an existing sg13g2_nor4_1, whose net had taken a new cell's
+# input, drove 34 fF at 0.94 ns of slew into a ready flop of the
+# scheduler. So the patch is timed once more on its extracted wires, and
+# every logic cell of a path under the setup margin, new or not, may take
+# another size or swap its pins. Flops, macros, the clock tree and every
+# other cell are held, and no cell is added.
+set setup_margin 0.05
+set copy $::env(OBJECTS_DIR)/6_eco_routed.odb
+write_db $copy
+read_routed_parasitics $copy $::env(RESULTS_DIR)/6_eco_routed.spef 1
+file delete $copy
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 824 [format "Routed patch at %s before sizing: setup WNS %.3f ns, hold WNS %.3f ns." $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+proc cell_pins {inst} {
+    set pins [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
+
+set sizable [dict create]
+foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            dict set sizable [$inst getName] [cell_pins $inst]
+        }
+    }
+}
+utl::info FLW 825 "[dict size $sizable] logic cells on paths under the setup margin of $setup_margin ns may be sized."
+
+set resized 0
+if {[dict size $sizable]} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $sizable [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_timing -setup -setup_margin $setup_margin -sequence sizeup,swap -repair_tns 100 -verbose
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+
+    # Only the changed cells may move in legalization, and their nets lose
+    # their wires.
+    set changed {}
+    dict for {name pins} $sizable {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [cell_pins $inst] ne $pins} {
+            lappend changed $inst
+            if {[lindex $pins 0] ne [[$inst getMaster] getName]} {
+                incr resized
+                puts $report "resized $name from [lindex $pins 0] to [[$inst getMaster] getName]"
+            } else {
+                puts $report "pins swapped on $name ([[$inst getMaster] getName])"
+            }
+        }
+    }
+    if {[llength $changed]} {
+        set statuses {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {PLACED FIRM} && $inst ni $changed} {
+                lappend statuses [list $inst [$inst getPlacementStatus]]
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach entry $statuses {
+            lassign $entry inst status
+            $inst setPlacementStatus $status
+        }
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                }
+            }
+        }
+    }
+    global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_sizing.rpt
+    utl::info FLW 826 "[llength $changed] cells changed by sizing on the routed wires, $resized of them resized."
+    if {[llength $changed]} {
+        detailed_route {*}$route_args
+        incr repairs [repair_antenna_margin $route_args eco_sizing 3]
+    }
+}
+
+# Cells moved by the patch's legalization or by the sizing.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name]
+            && [lrange [dict get $places $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set antennas [check_antennas]
@@ -502,11 +650,12 @@ check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $base/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-utl::info FLW 818 "[llength $added] cells added, $moved moved, $removed removed, $diodes antenna diodes added,\
+utl::info FLW 818 "[llength $added] cells added, $moved moved, $resized resized, $removed removed, $diodes antenna diodes added,\
     $rerouted nets rerouted."
 utl::info FLW 819 "$violations routing violations and $antennas antenna violations left after $repairs rounds of repair."
 puts $report "cells added [llength $added]"
 puts $report "cells moved $moved"
+puts $report "cells resized $resized"
 puts $report "cells removed $removed"
 puts $report "antenna diodes added $diodes"
 puts $report "nets rerouted $rerouted"
@@ -534,31 +683,7 @@ if {$violations || ![design_is_routed]} {
 }
 
 # TIMING
-# Extracted as the timing ECO of the base flow reads its wires: in a session
-# of its own, with the technology LEF's via resistances, and the capacitance
-# scaled as sign-off scales the nominal rules (1.12 at slow, 0.88 at fast).
-proc read_routed_parasitics {odb spef} {
-    set commands [list \
-        [list read_db $odb] \
-        {set lef [odb::dbDatabase_create]} \
-        {odb::read_lef $lef $::env(TECH_LEF)} \
-        {foreach layer [[$lef getTech] getLayers] {
-            if {[$layer getType] eq "CUT"} {
-                [[ord::get_db_tech] findLayer [$layer getName]] setResistance [$layer getResistance]
-            }
-        }} \
-        {define_process_corner -ext_model_index 0 X} \
-        {extract_parasitics -ext_model_file $::env(RCX_RULES)} \
-        [list write_spef $spef]]
-    exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << [join $commands \n] \
-        >@ stdout 2>@ stderr
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
-        read_spef -corner $corner $spef.$corner
-        file delete $spef.$corner
-    }
-}
-
+# Extracted as for the sizing above.
 read_routed_parasitics $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 3

@@ -210,6 +210,7 @@ proc load_fence_procs {} {
     }
 }
 load_fence_procs
+source $::env(FLOW_SCRIPTS)/antenna_margin.tcl
 
 # The fences come back for the legalization of a round with the cells'
 # placement status as it stands, so that held cells stay locked.
@@ -524,12 +525,9 @@ proc eco_round {round hold_margin setup_margin} {
 
         # ANTENNAS
         # Diodes go where a ratio comes within 10% of the rule, as after the main
-        # route, so that the rerouted nets keep the same margin.
-        set repairs 0
-        while {$repairs < 3 && [repair_antennas -ratio_margin 10]} {
-            detailed_route {*}$route_args
-            incr repairs
-        }
+        # route, so that the rerouted nets keep the same margin
+        # (flow/antenna_margin.tcl).
+        set repairs [repair_antenna_margin $route_args eco_$round 3]
         check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
         if {[check_antennas]} {
             utl::warn FLW 979 "Antenna violations are left after $repairs rounds of repair."

@@ -1,16 +1,14 @@
 # ANTENNAS
 # The router's own repair judges a ratio against the bare rule and left
-# gates at 99% of it. Here the repair takes 10% off every ratio, and the
-# stock repair of the stage is skipped. The fences are still lifted, so
-# that a diode at a macro input can be legalized. The timing ECO and the
-# ECO layout source this script after their own antenna repair, and only
-# the detailed-route stage has the router's arguments.
+# gates at 99% of it, so the stock repair of the stage is skipped. Here
+# every ratio is kept 10% under its rule (flow/antenna_margin.tcl). The
+# fences are still lifted, so that a diode at a macro input can be
+# legalized. The timing ECO and the ECO layout source this script after
+# their own antenna repair, and only the detailed-route stage has the
+# router's arguments.
 if {[info exists ::all_args]} {
-    set repairs 0
-    while {$repairs < 5 && [repair_antennas -ratio_margin 10]} {
-        detailed_route {*}$::all_args
-        incr repairs
-    }
+    source $::env(FLOW_SCRIPTS)/antenna_margin.tcl
+    set repairs [repair_antenna_margin $::all_args route 5]
     utl::info FLW 961 "$repairs rounds of antenna repair with a ratio margin of 10%."
 }
 

@@ -3,9 +3,9 @@ Release 1.3: the block on the PDK's standard-cell Liberty 0.1.4
 
 Release 1.2 was built and signed off on the platform's copy of the SG13G2
 standard-cell Liberty, revision 0.1.3 (June 2025). The PDK carries
-revision 0.1.4 (November 2025) of the same cells. We moved the flow, both
-sign-off configurations and our own scripts to the PDK's files and closed
-both revisions again.
+revision 0.1.4 (November 2025) of the same cells. The flow, both
+sign-off configurations and the project's own scripts were moved to the
+PDK's files, and both revisions were closed again.
 
 What changed between the copies
 -------------------------------
@@ -168,7 +168,7 @@ scan shift simulation           typical standard-cell and SRAM files (functions 
 Synthesis mapped at slow
 ------------------------
 
-The failing paths are the aggregators' carries, so we judged the mapping
+The failing paths are the aggregators' carries, so the mapping was judged
 first. ABC mapped against the typical Liberty with the whole 7.5 ns, which
 left ripple carries that need about 6.4 ns of logic at slow. Commit 94aed5d
 gives synthesis the slow Liberty and a target of 6.0 ns, the period less
@@ -253,11 +253,10 @@ through an ``sg13g2_o21ai_1`` that drives 61 fF at a 0.94 ns slew and a
 chain of ``sg13g2_buf_1`` fanout buffers, each driving about 90 fF. The
 rest are lane carries (15 in lane 2, 5 in lane 1, at most -0.177 ns).
 The first round judges the nets that it changes before they are routed,
-and the routes that follow are longer. We checked that the diodes were not
-what release 1.2 had in hand here: routing run 26's database again and
-running the global-route antenna repair of release 1.2 (255 jumpers, 224
-diodes) left setup at -0.178 ns before and after, under the functional
-constraints.
+and the routes that follow are longer. The diodes were not what release
+1.2 had in hand here: routing run 26's database again and running the
+global-route antenna repair of release 1.2 (255 jumpers, 224 diodes) left
+setup at -0.178 ns before and after, under the functional constraints.
 
 Two checks on run 26's global-route database decided the next step. A
 second repair round on its routes (the flow's repair with the fences
