@@ -454,12 +454,170 @@ paths) is the next step; it was not tried in this session. The ECO
 revision's remaining checks (DRC and the own checks) were still running
 when this record was written.
 
+Antenna margin on the cumulative ratios
+---------------------------------------
+
+Every value that run 27's final base kept within 10% of its rule is a
+cumulative-area ratio, and the check reports for the metal layers a
+partial-area rule of 0, that is none. ``repair_antennas -ratio_margin 10``
+found nothing in its fourth and fifth rounds while these values stood, so
+its margin does not reach the cumulative ratios that bind here. Commit
+e3ab6c8 adds ``flow/antenna_margin.tcl``. Each round reads
+``check_antennas -verbose`` as ``scripts/antenna_margin.py`` reads it,
+runs ``repair_antennas -ratio_margin 10``, gives each gate that stays
+within 10% an ``sg13g2_antennanp`` at its pin (legalized with every other
+cell held), takes the wires off its net, and routes again. The rounds end
+when no net breaks the rule and no gate is within 10%, or after 5 rounds
+in the detailed-route stage and 3 in each timing-ECO round and in the ECO
+layout. The loops no longer trust the return value of ``repair_antennas``.
+The procedure stops the flow on a report line that it cannot read and on
+a report that lists no gate; the second was tried with an empty report.
+
+Tried on run 27's routed database (``5_2_route.odb``, before the timing
+ECO), on 6 threads beside other runs::
+
+    [INFO FLW-0996] Antennas (test, after 0 rounds): 0 nets over the rule, 68 gates within 10% of it.
+    [INFO FLW-0997] Antenna round 1 (test): repair_antennas diodes on 0 nets, 68 diodes at gates within the margin.
+    [INFO FLW-0996] Antennas (test, after 1 rounds): 2 nets over the rule, 2 gates within 10% of it.
+    [INFO FLW-0997] Antenna round 2 (test): repair_antennas diodes on 2 nets, 0 diodes at gates within the margin.
+    [INFO FLW-0996] Antennas (test, after 2 rounds): 0 nets over the rule, 0 gates within 10% of it.
+    TEST: 2 rounds in 1482 s, drvs 0, routed 1
+
+Routing the 68 nets again broke the rule on 2 other nets, which the next
+round's ``repair_antennas`` mended. Each round costs one detailed route.
+
+The stricter probe deck (the kit's antenna deck changed so that a diode
+that joins the net only above the judged metal is not counted) was run on run 27's base GDS for the
+first time in this session. It marks 3 gates, each with two gate shapes,
+from Metal3 up: cumulative ratios of 200.53 (at 1919.7, 459.4), 200.45
+(117.8, 1157.4) and 200.44 (467.2, 111.7) against 200. OpenROAD's check
+read the three highest values of run 27 at 199.57, 199.50 and 199.49, so
+these are most likely the same gates, seen about 0.5% higher by the deck;
+the match by location was not made. The kit's own deck passes them.
+
+The ECO revision sized on its routed wires
+------------------------------------------
+
+The ECO layout of run 27 found no setup violation on placement estimates
+and sized nothing; once routed and extracted its patch read -0.307 ns
+against the flow constraints (which close the hold-decision paths at 7.2
+ns), and sign-off read -0.0069 ns. Commit e3ab6c8 times the routed patch
+again on its own extraction, and every logic cell of a path under 0.05
+ns at slow, new or not, may be resized or swap pins; flops, macros, the
+clock tree and all other cells are held, and nothing is added. Changed
+cells are legalized with the rest held, their nets are routed again, and
+the antenna rounds follow.
+
+Tried with ``make eco-layout`` on a copy of run 27's build folder (the
+base database and the ECO netlist of run 27)::
+
+    [INFO FLW-0824] Routed patch at slow before sizing: setup WNS -0.307 ns, hold WNS 0.261 ns.
+    [INFO FLW-0825] 57 logic cells on paths under the setup margin of 0.05 ns may be sized.
+    [INFO FLW-0826] 7 cells changed by sizing on the routed wires, 4 of them resized.
+    [INFO FLW-0818] 43 cells added, 2 moved, 4 resized, 43 removed, 75 antenna diodes added, 19 nets rerouted.
+    [INFO FLW-0822] After the ECO at slow: setup WNS 0.002 ns, TNS 0.000 ns, hold WNS 0.261 ns, TNS 0.000 ns.
+
+``signoff run signoff/sgm_engine_eco.toml --only
+slack,frozen,goals,antenna,routing,placement,electrical,parasitics`` on
+that layout passed slack (setup +0.0687 ns at slow, hold +0.0525 ns at
+fast), frozen (43 cells added, 2 moved), antenna, routing, placement,
+electrical and parasitics. Goals failed there only because a partial run
+measures no bench figures. The 75 diodes are many because run 27's base
+carried 78 gates within the margin; on a base built with the new
+procedure they should be few. The sizing also reaches paths of the base
+that lie under 0.05 ns, such as the lane carries, which is why the ECO
+revision's worst setup rose above the base's.
+
+Run 28: the release run
+-----------------------
+
+Run 28 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an
+empty build folder in a fresh clone of e3ab6c8, with no change during the
+run. Synthesis to the global route equals run 27 figure for figure
+(global route -0.090 ns, TNS -0.123 ns). The detailed-route stage's
+antenna rounds::
+
+    [INFO FLW-0996] Antennas (route, after 0 rounds): 494 nets over the rule, 610 gates within 10% of it.
+    [INFO FLW-0997] Antenna round 1 (route): repair_antennas diodes on 494 nets, 72 diodes at gates within the margin.
+    [INFO FLW-0996] Antennas (route, after 1 rounds): 28 nets over the rule, 33 gates within 10% of it.
+    [INFO FLW-0996] Antennas (route, after 2 rounds): 2 nets over the rule, 2 gates within 10% of it.
+    [INFO FLW-0996] Antennas (route, after 5 rounds): 1 nets over the rule, 1 gates within 10% of it.
+    [WARNING FLW-0998] 1 antenna violations left after 5 rounds (route).
+
+One net, ``u_memory_vertical.u_pair[0].word[43]`` at ``_091481_/A0``
+(an ``sg13g2_mux2_1`` 480 um from its driver), stayed over the rule from
+round 3 to 5 at 264 of 200 on Metal2: ``repair_antennas`` gave it a diode
+in each round, four in all beside the gate, and the router joined each
+through Metal3, so the Metal2 wire at the gate kept its ratio. The
+procedure skips a net that ``repair_antennas`` served in the same round,
+so it never routed this one again. The timing ECO's first round, which
+routes again what it changed, cleared it with the rest (19 nets over the
+rule and 25 gates within 10% before, none after two rounds), and the
+final databases carry no violation and no gate within 10%. A change that
+no longer skips a net left over the rule by the last round was tried on
+run 28's routed database (three rounds to none); it is not in the release
+commit, since it would change a layout input of run 28.
+
+The timing ECO::
+
+    [INFO FLW-0971] Before the ECO at slow: setup WNS -0.117 ns, TNS -0.731 ns, hold WNS -0.063 ns, TNS -0.125 ns.
+    [INFO FLW-0971] Before the ECO at fast: setup WNS 2.684 ns, TNS 0.000 ns, hold WNS -0.157 ns, TNS -0.856 ns.
+    [INFO FLW-0971] After ECO round 1 at slow: setup WNS -0.607 ns, TNS -5.793 ns, hold WNS 0.252 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 2 at slow: setup WNS 0.042 ns, TNS 0.000 ns, hold WNS 0.267 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 2 at fast: setup WNS 2.570 ns, TNS 0.000 ns, hold WNS 0.050 ns, TNS 0.000 ns.
+
+Setup before the ECO (-0.117 ns) is 0.015 ns worse than run 27's and
+0.023 ns worse than release 1.2's -0.094 ns aim; the diodes of the margin
+add load. Round 1 again left the upper-left queue clock-gate enables
+(``u_memory_upper_left.u_gate_queue.u_cell_clone72`` and its neighbours)
+at -0.607 ns, as in run 27 (-0.423 ns), and round 2 closed them by sizing.
+Why round 1 leaves these enables so far behind was not analysed.
+
+The ECO layout::
+
+    [INFO FLW-0824] Routed patch at slow before sizing: setup WNS -0.343 ns, hold WNS 0.267 ns.
+    [INFO FLW-0826] 6 cells changed by sizing on the routed wires, 4 of them resized.
+    [INFO FLW-0818] 43 cells added, 2 moved, 4 resized, 43 removed, 5 antenna diodes added, 18 nets rerouted.
+    [INFO FLW-0822] After the ECO at slow: setup WNS 0.061 ns, TNS 0.000 ns, hold WNS 0.267 ns, TNS 0.000 ns.
+
+Sign-off::
+
+    SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+==========================================  ============  ============  ============
+figure                                      run 22 base   run 28 base   run 28 ECO
+==========================================  ============  ============  ============
+setup at slow                               +0.0541 ns    +0.0425 ns    +0.0660 ns
+hold at fast                                +0.0660 ns    +0.0562 ns    +0.0560 ns
+power, functional (typical)                 206.2 mW      208.0 mW      208.0 mW
+power, scan shift (typical, own)            50.5 mW       50.9 mW       50.9 mW
+cell area                                   1.449 mm2     1.452 mm2     1.452 mm2
+cells in the synthesized netlist            93,741        99,934        100,046
+clock insertion delay (own, slow)           2.603 ns      2.561 ns      not read
+hold-decision margin (own)                  0.5052 ns     0.3766 ns     not required
+cells added or moved by the ECO             41            n/a           45 (43 added, 2 moved)
+utilization (floorplan check)               53.85%        53.82%        not read
+channel mouths                              58 to 59%     58 to 59%     not read
+==========================================  ============  ============  ============
+
+Figures of runs/signoff.csv and of the project's own checks in run 28's
+log. The own checks passed on the base (floorplan, clock latency,
+four-state, scan shift of all 8 chains, ECO margin, shift power and the
+antenna ratio margin: ``168778 gates on 81334 nets read; 0 values within
+10% of their rule``) and on the ECO revision (four-state, scan shift,
+shift power, antenna ratio margin with no value within 10%). The setup and hold margins stay
+below release 1.2's: setup because the timing ECO stops once setup is at
+least half of its 0.05 ns margin, hold because the PDK's Liberty reads the
+loads at fast about 10% lighter. The hold-decision margin fell from 0.4010
+to 0.3766 ns and keeps the 0.3 ns that the requirements ask for.
+
 Not done in this job
 --------------------
 
-- Release 1.3 is not declared, since the ECO revision is not signed off.
-- No rows of run 27 are committed, and no record check was run.
-- The base's hand-off views were built on run 27 (``make views``, its GDS
-  byte-equal to the signed-off file); the ECO revision's were not.
-- A whole run of the same inputs without the change made during run 27.
-- The strict antenna probe on run 27's GDS.
+- The plain ``make signoff`` of the release commit fc6d168 with the
+  record check was started in run 28's folder; its result is in the
+  README.
+- ``make views-eco`` on run 28; ``make views`` is in the README.
+- The strict antenna probe on run 28's GDS was started; its result is in
+  the README.

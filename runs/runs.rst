@@ -50,6 +50,9 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 27     e158c31   global route    -0.090       -0.123    +0.086      0           not run    n/a          17_liberty_0_1_4
 27     e158c31   detailed route  -0.102       -0.373    -0.162      0           0 router   n/a          17_liberty_0_1_4
 27     e158c31   sign-off        +0.040       0.0       +0.056      0           0          53.81%       17_liberty_0_1_4
+28     e158c31   global route    -0.090       -0.123    +0.086      0           not run    n/a          17_liberty_0_1_4
+28     e158c31   detailed route  -0.117       -0.731    -0.157      0           0 router   n/a          17_liberty_0_1_4
+28     e158c31   sign-off        +0.043       0.0       +0.056      0           0          53.82%       17_liberty_0_1_4
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -180,6 +183,13 @@ are the stage's last figures (flow SDC). Run 27's detailed-route row is the
 timing ECO's figure before repair, and its sign-off row is the base's
 whole ``signoff run`` (SIGNOFF PASS). Its ECO revision failed the slack
 check (-0.0069 ns), so no row of run 27 is in runs/signoff.csv.
+
+Run 28 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads from an
+empty build folder in a fresh clone of e3ab6c8, the release run of 1.3.
+Its global route equals run 27's; its detailed-route row is the timing
+ECO's figure before repair, after the antenna rounds with diodes at every
+gate within 10% of its rule. Both revisions gave SIGNOFF PASS, and
+runs/signoff.csv holds their rows (commit fc6d168).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
