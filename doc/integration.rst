@@ -86,11 +86,12 @@ not survive a scan shift.
 =========  ===========  ===========  ============================
 chain      clock        length       ports
 =========  ===========  ===========  ============================
-0 to 6     ``clk``      1,658-1,670  ``scan_in[k]``, ``scan_out[k]``
+0 to 6     ``clk``      1,656-1,671  ``scan_in[k]``, ``scan_out[k]``
 7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of run 22's databases, which equal run 16's. The flow
+The lengths are those of run 28's databases (release 1.3, both
+revisions). The flow
 stitches the chains by location, so they can move by a few flops between
 runs. Each chain ends on a
 flop with a reset, and every scan port has its own buffer beside the pin.
@@ -109,16 +110,17 @@ the 3% budget is what the block leaves.
 ======  ===============================  ===================================
 mode    power at typical                 source
 ======  ===============================  ===================================
-func    206.2 mW, of which 64.6 mW in    sign-off power with the workload
-        the clock tree                   run's activity, run 22 (both
+func    208.0 mW, of which 65.6 mW in    sign-off power with the workload
+        the clock tree                   run's activity, run 28 (both
                                          revisions)
-shift   50.5 mW, of which 13.1 mW in     ``scripts/shift_power.sh``: every
+shift   50.9 mW, of which 13.4 mW in     ``scripts/shift_power.sh``: every
         the clock tree                   chain shifting a random pattern at
-                                         25 MHz, run 22 (both revisions)
+                                         25 MHz, run 28 (both revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.17% on VDD and 0.11% on VSS (run 22, both revisions,
-sign-off ir with these feed points).
+The static drop is 0.20% on VDD and 0.15% on VSS (release 1.3: the plain
+sign-off of fc6d168 on run 28's databases, both revisions, sign-off ir
+with these feed points).
 
 Hand-off views
 ==============

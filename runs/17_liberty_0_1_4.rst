@@ -612,12 +612,24 @@ least half of its 0.05 ns margin, hold because the PDK's Liberty reads the
 loads at fast about 10% lighter. The hold-decision margin fell from 0.4010
 to 0.3766 ns and keeps the 0.3 ns that the requirements ask for.
 
+Record check, views and the strict probe
+----------------------------------------
+
+A plain ``make signoff`` of the release commit fc6d168 in run 28's folder
+rebuilt no layout stage (by stamps) and gave ``SIGNOFF PASS sgm_engine: 29
+passed`` and ``SIGNOFF PASS sgm_engine_eco: 30 passed``, each with the
+record check (17 and 18 figures within 2% of runs/signoff.csv). Its
+static drop is 0.20% on VDD and 0.15% on VSS for both revisions, and the
+ECO revision's functional power 208.0 mW with 65.6 mW in the clock tree.
+
+``make views`` and ``make -o eco views-eco`` of fc6d168 built both
+revisions' views on run 28's databases beside the plain sign-off; each
+hand-off GDS is byte-equal to its revision's final GDS. The stricter probe
+deck ran on run 28's base GDS through all its rules (the same 33 steps as
+on run 27's) and marked nothing, where it had marked 3 gates on run 27's.
+
 Not done in this job
 --------------------
 
-- The plain ``make signoff`` of the release commit fc6d168 with the
-  record check was started in run 28's folder; its result is in the
-  README.
-- ``make views-eco`` on run 28; ``make views`` is in the README.
-- The strict antenna probe on run 28's GDS was started; its result is in
-  the README.
+- CI on the commits after e3ab6c8, which change runs/signoff.csv and
+  documents only.
