@@ -71,7 +71,8 @@ if {[info exists ::test_pins_free] && $::test_pins_free} {
 # RESETS
 # Both resets assert asynchronously and are released through two-flop
 # synchronizers, so the pins get a bound of one core period instead of a
-# budget.
+# budget. rst_n has a synchronizer on each clock, since the register port
+# holds its core requests while the core is in reset.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers take care of the release, so removal is not checked
 # from the pins.

@@ -1,6 +1,6 @@
 --- a/rtl/sgm_engine.sv
 +++ b/rtl/sgm_engine.sv
-@@ -86,12 +86,11 @@
+@@ -87,12 +87,11 @@
    logic [LANES-1:0][2:0][7:0]  predecessor_previous_high;
    logic [LANES-1:0][2:0][7:0]  predecessor_minimum;
  
@@ -16,7 +16,7 @@
    /* verilator lint_on UNUSEDSIGNAL */
    assign scan_out = 8'd0;
  
-@@ -138,7 +137,8 @@
+@@ -148,7 +147,8 @@
      .cost_valid             (cost_valid),
      .cost_ready             (cost_ready),
      .input_load             (input_load),
@@ -38,15 +38,15 @@
    output logic                   sum_valid,
  
    // CONFIGURATION AND STALL COUNT
-@@ -165,6 +166,7 @@
-   // CREDITS AND STALLS
+@@ -166,6 +167,7 @@
    logic [4:0]  credit_count;
    logic [5:0]  credit_sum;
+   logic [4:0]  credit_capped;
 +  logic        credit_returned;
    logic        issue;
    logic        stall;
  
-@@ -489,11 +491,15 @@
+@@ -490,11 +492,15 @@
  
    // CREDIT PREDICTION
    assign issue = advance & beat_valid[6];
@@ -67,12 +67,12 @@
    assign bank_hold_next = advance ? hold_after_advance : hold_after_wait;
  
    // FLUSH
-@@ -530,7 +536,7 @@
-   end
- 
+@@ -533,7 +539,7 @@
    // CREDITS
--  assign credit_sum = {1'b0, credit_count} + {5'd0, credit_return} - {5'd0, issue};
-+  assign credit_sum = {1'b0, credit_count} + {4'd0, credit_return} - {5'd0, issue};
+   // The cap comes before the issued beat is taken off, so that a return the
+   // selector does not owe can never cancel the credit of a beat.
+-  assign credit_sum = {1'b0, credit_count} + {5'd0, credit_return};
++  assign credit_sum = {1'b0, credit_count} + {4'd0, credit_return};
+   assign credit_capped = credit_sum > {1'b0, CREDITS} ? CREDITS : credit_sum[4:0];
  
    always_ff @(posedge clk or negedge reset_n) begin
-     if (!reset_n) begin

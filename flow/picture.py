@@ -37,6 +37,7 @@ UNITS = {
     "u_register_port": "register port",
     "u_reset_core": "top level",
     "u_reset_register": "top level",
+    "u_reset_core_register": "top level",
 }
 
 # CELL SIZES

@@ -226,7 +226,7 @@ class Scheduler:
         self.flushing = flush_next != 0
         self.flush_remaining = flush_next
         self.bank_hold = bank_hold_next
-        self.credit_count = min(CREDITS, self.credit_count + returned - int(issue))
+        self.credit_count = min(CREDITS, self.credit_count + returned) - int(issue)
         self.sum_valid = issue
         return {"advance": advance, "issue": issue, "input_load": input_load, "strip_start": strip_start}
 
@@ -295,7 +295,9 @@ def replay(trace_name, strips, revision):
 # SELF-TEST
 # Random input gaps, credit returns and pauses against the rules of the
 # specification: a pause in cycle n holds n+1, no beat is lost or overwritten,
-# beats out equal beats in, and the count stays within 0 to 16.
+# beats out equal beats in, and the count stays within 0 to 16. Returns that
+# the selector does not owe come only at a full count, and the count plus the
+# beats that the selector holds never exceeds its 16 entries.
 
 def self_test(revision, cycles, seed):
     generator = random.Random(seed)
@@ -319,16 +321,18 @@ def self_test(revision, cycles, seed):
             failures.append(f"cycle {cycle}: cost_ready high after a pause")
         if model.credit_count < 0 or model.credit_count > CREDITS:
             failures.append(f"cycle {cycle}: credit count {model.credit_count}")
+        if model.credit_count + buffer > CREDITS:
+            failures.append(f"cycle {cycle}: {model.credit_count} credits with {buffer} beats held")
         cost_valid = generator.random() < 0.9
         returned = min(buffer, generator.choice((0, 0, 1, 1, 2, 3)))
         if revision == "base":
             returned = min(returned, 1)
         buffer -= returned
         credit = returned
+        if model.credit_count == CREDITS and buffer == 0 and generator.random() < 0.05:
+            credit = generator.choice((1, 2, 3))
         if revision == "base":
             credit |= generator.getrandbits(1) << 1
-        elif model.credit_count == CREDITS and buffer == 0 and generator.random() < 0.05:
-            credit = generator.choice((1, 2, 3))
         pause = generator.random() < 0.1
         held = revision == "eco" and pause_last and (model.input_valid or model.flushing)
         result = model.edge(cost_valid, credit, pause)

@@ -40,6 +40,7 @@ module sgm_engine #(
 
   logic core_reset_n;
   logic register_reset_n;
+  logic register_core_reset_n;
 
   logic        commit;
   logic [7:0]  commit_penalty_small;
@@ -110,10 +111,19 @@ module sgm_engine #(
     .reset_n_out (register_reset_n)
   );
 
+  // The register port's view of the core reset
+  sgm_reset_synchronizer u_reset_core_register (
+    .clk         (reg_clk),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (register_core_reset_n)
+  );
+
   // REGISTER PORT
   sgm_register_port u_register_port (
     .reg_clk              (reg_clk),
     .reg_reset_n          (register_reset_n),
+    .reg_core_reset_n     (register_core_reset_n),
     .reg_req              (reg_req),
     .reg_write            (reg_write),
     .reg_addr             (reg_addr),

@@ -3,6 +3,7 @@ module sgm_register_port (
   // REGISTER CLOCK DOMAIN
   input  logic        reg_clk,
   input  logic        reg_reset_n,
+  input  logic        reg_core_reset_n,  // core reset, released on reg_clk
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [2:0]  reg_addr,
@@ -93,6 +94,9 @@ module sgm_register_port (
   // REQUEST AND ACKNOWLEDGE
   // Commits and stall-count accesses start only while their crossing is idle,
   // so that a handshake left open by a reset of either side ends first.
+  // A core reset asserts the reg_clk view at once and holds the request low,
+  // because an acknowledge still in its synchronizer may come from before the
+  // reset. The request is raised again once the core is out of reset.
   always_ff @(posedge reg_clk or negedge reg_reset_n) begin
     if (!reg_reset_n) begin
       state <= STATE_IDLE;
@@ -130,7 +134,9 @@ module sgm_register_port (
           end
         end
         STATE_COMMIT: begin
-          if (!commit_request && !commit_acknowledge_seen) begin
+          if (!reg_core_reset_n) begin
+            commit_request <= 1'b0;
+          end else if (!commit_request && !commit_acknowledge_seen) begin
             commit_request <= 1'b1;
           end else if (commit_request && commit_acknowledge_seen) begin
             commit_request <= 1'b0;
@@ -139,7 +145,9 @@ module sgm_register_port (
           end
         end
         STATE_STALL: begin
-          if (!stall_request && !stall_acknowledge_seen) begin
+          if (!reg_core_reset_n) begin
+            stall_request <= 1'b0;
+          end else if (!stall_request && !stall_acknowledge_seen) begin
             stall_request <= 1'b1;
           end else if (stall_request && stall_acknowledge_seen) begin
             stall_request <= 1'b0;

@@ -165,6 +165,7 @@ module sgm_scheduler #(
   // CREDITS AND STALLS
   logic [4:0]  credit_count;
   logic [5:0]  credit_sum;
+  logic [4:0]  credit_capped;
   logic        issue;
   logic        stall;
 
@@ -530,14 +531,17 @@ module sgm_scheduler #(
   end
 
   // CREDITS
-  assign credit_sum = {1'b0, credit_count} + {5'd0, credit_return} - {5'd0, issue};
+  // The cap comes before the issued beat is taken off, so that a return the
+  // selector does not owe can never cancel the credit of a beat.
+  assign credit_sum = {1'b0, credit_count} + {5'd0, credit_return};
+  assign credit_capped = credit_sum > {1'b0, CREDITS} ? CREDITS : credit_sum[4:0];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       credit_count <= CREDITS;
       sum_valid <= 1'b0;
     end else begin
-      credit_count <= credit_sum > {1'b0, CREDITS} ? CREDITS : credit_sum[4:0];
+      credit_count <= credit_capped - {4'd0, issue};
       sum_valid <= issue;
     end
   end

@@ -104,7 +104,7 @@ reason = "write data above the widest register (the 11-bit row count) is ignored
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets released through two-flop reset synchronizers"
+reason = "asynchronous resets released through two-flop reset synchronizers; rst_n has one on clk for the core and one on reg_clk that holds the register port's requests while the core is in reset"
 
 [[crossing]]
 scheme = "other"
