@@ -98,18 +98,30 @@ pair channel                front of the mouths (run record "Global
                             pair-capture RTL"); the copies load from the
                             scheduler's next position, which adds the
                             stepped counters to the decision's fan-out
+credit cap before the       a credit that the selector did not owe, returned port trace: 20,000 cycles
+issued beat is taken off    at a full count in the cycle of an issued beat,  of the trace frozen before
+                            cancelled that beat's credit, so 17 beats could  match with this change
+                            be presented into the 16-entry buffer; both      alone; bench passes
+                            credit flags are unchanged
 ==========================  ===============================================  ============================
 
 Frozen revision
 ===============
 
-The RTL of commit a2e6148 is the frozen revision of the base, tagged
-``rtl-freeze-base``. Its port trace (``tests/trace/frozen_trace.txt.gz``,
-written by ``scripts/port_trace.sh --freeze``) was written again from it and
-is identical to the trace committed before. CI replays the same stimulus on
-the current RTL and compares every port in every cycle. From here an RTL
-change needs a reason from a report, a review or a failing test, and a change
-of the hold loop must pass this comparison and get a row in the table above.
+The RTL of commit adb85a1 is the frozen revision of the base. Its port
+trace (``tests/trace/frozen_trace.txt.gz``) is written by
+``scripts/port_trace.sh --freeze``. CI replays the same stimulus on the
+current RTL and compares every port in every cycle. An RTL change needs a
+reason from a report, a review or a failing test, and a change of the hold
+loop must pass this comparison and get a row in the table above.
+
+The trace was frozen again from commit adb85a1, because its register port
+holds a commit or stall-count request while the core is in reset and carries
+it out afterwards. The trace of seed 1 then first differs from the one before
+at ``reg_clk`` cycle 330, where a stall-count read across a core reset
+returns a count taken after the reset. The credit change of the same commit
+alone matches the earlier trace in all 20,000 cycles, and the cycle model
+replays the new trace with no mismatch.
 
 ECO revision
 ============

@@ -70,8 +70,10 @@ The engine starts with 16 credits after a core reset, which is the size of the
 selector's buffer. Each beat presented with ``sum_valid`` takes one credit. In
 each cycle in which ``sum_credit[0]`` is high one credit returns, and it counts
 from the next cycle on. The engine presents no beat while it holds no credit,
-and it drops cost_ready one cycle ahead of that. A return that would take the
-count above 16 is ignored.
+and it drops cost_ready one cycle ahead of that. The return is added and the
+count capped at 16 before the beat's credit is taken. A return while the count
+is 16 is therefore ignored, and a beat issued in the same cycle still takes its
+credit.
 
 Registers
 =========
@@ -102,17 +104,27 @@ A transfer is a four-phase handshake on ``reg_clk``:
 
 1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
    ``reg_wdata``, and holds them until ``reg_ack`` is high.
-2. The port performs the access and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is high and is 0 otherwise.
+2. The port performs the access and raises ``reg_ack``. ``reg_rdata`` is 0
+   except while ``reg_ack`` is high for a read, when it holds the value read.
 3. The master drops ``reg_req``.
-4. The port drops ``reg_ack``. The master raises the next request only after
-   it has seen ``reg_ack`` low.
+4. The port drops ``reg_ack`` at the first rising edge of ``reg_clk`` at which
+   ``reg_req`` is low. The master raises the next request only after it has
+   seen ``reg_ack`` low.
 
-Accesses to addresses 0 to 2, reads of address 3 and accesses to 5 to 7 are
-acknowledged within 3 ``reg_clk`` cycles of the rise of ``reg_req``. A write
-to address 3 and any access to address 4 cross to the core and back, and are
-acknowledged within 16 ``reg_clk`` cycles while ``clk`` runs and the core is
-out of reset. While the core is in reset they wait.
+``reg_ack`` is high at the latest at the third rising edge of ``reg_clk``
+after ``reg_req`` rises. A write to address 3 and any access to address 4
+cross to the core and back, and for them the bound is the sixteenth edge
+while ``clk`` runs and the core is out of reset.
+
+While the core is in reset a write to address 3 or an access to address 4
+waits with ``reg_ack`` low. An access that the port had not acknowledged when
+the core reset began is carried out after the core leaves reset and then
+acknowledged. A stall-count read across a core reset therefore returns a
+count taken after the reset. The other accesses are served as usual during a
+core reset.
+
+These bounds hold at the rated periods (``clk`` 7.5 ns, ``reg_clk`` 20 ns) and
+at any phase between the two clocks.
 
 Requests that meet
 ==================
@@ -135,12 +147,21 @@ stall-count read against an increment          the read gives the count at one c
                                                read
 stall-count write against an increment         the count is cleared at one core cycle inside the
                                                handshake; increments after that cycle are counted
-credit returned in the cycle a beat takes one  the count is unchanged
-core reset in mid-handshake                    the request waits and is carried out after the core
-                                               leaves reset, then acknowledged
+credit returned in the cycle a beat takes one  the count is unchanged below 16; at 16 the returned
+                                               credit is dropped and the beat's credit is taken, so the
+                                               count becomes 15
+core reset in mid-handshake                    a write to address 3 or an access to address 4 that the
+                                               port had not acknowledged when the reset began waits with
+                                               ``reg_ack`` low, is carried out after the core leaves
+                                               reset, then acknowledged; a stall-count read returns a
+                                               count taken after the reset
 register port reset in mid-handshake           ``reg_ack`` drops; a commit or clear may or may not have
-                                               taken effect in the core, and a commit that took effect
-                                               delivered the whole set; the next request is served
+                                               taken effect in the core, decided by the second rising
+                                               edge of ``clk`` after ``reg_rst_n`` falls, and a commit
+                                               that took effect delivered the whole set; the next
+                                               request is served
+``reg_req`` high while ``reg_rst_n`` is low    served after the port leaves reset, as a new request with
+                                               the register values after the reset
 core reset in mid-traffic                      beats in the pipeline are lost, credits return to 16,
                                                the next beat is the first of a strip; ``cost_ready``
                                                stays low during the reset
@@ -176,10 +197,11 @@ Credits
 In each cycle the value of ``sum_credit`` returns that many credits, and they
 count from the next cycle on. Each beat presented with ``sum_valid`` takes
 one, at the edge before the cycle in which it is presented. The count starts
-at 16 after a core reset and is capped at 16: credits that would take it
-above 16 are dropped without any other effect. A selector that returns more
-than it holds therefore loses the excess. The engine presents no beat while
-it holds no credit.
+at 16 after a core reset. The credits returned are added and the sum is capped
+at 16 before the beat takes its credit, so credits that would take the count
+above 16 are dropped without any other effect and never cancel the credit of
+a beat. A selector that returns more than it holds therefore loses the excess.
+The engine presents no beat while it holds no credit.
 
 Pause
 -----
@@ -230,9 +252,10 @@ pause in the cycle a sum beat is issued           the beat is presented in the n
 pause and credit return in one cycle              the credits count from the next cycle, which is held;
                                                   at a count of 0 with one credit returned, ``cost_ready``
                                                   rises one cycle after the pin falls (no bank hold due)
-credits returned in the cycle a beat takes one    the count moves by the credits returned minus one, up
-                                                  to 16
-return that would take the count above 16         the excess is dropped and the count is 16
+credits returned in the cycle a beat takes one    the count becomes the smaller of 16 and the count plus
+                                                  the credits returned, minus one
+return that would take the count above 16         the excess is dropped and the count is 16, or 15 when a
+                                                  beat takes its credit in the same cycle
 pause during a credit hold                        ``cost_ready`` rises in the first cycle with credit in
                                                   hand that the pause does not hold
 pause during a bank hold                          the bank hold ends in the same cycle as without the

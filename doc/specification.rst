@@ -213,9 +213,16 @@ it.
 Widths that are not a multiple of 4 shift the bank sequence at each row wrap,
 and a read can then meet a queued write to the same bank. The hold decision
 sees this one cycle ahead and holds (a bank hold). During a bank hold the queue
-drains without new entries, and the hold lasts until the queue is empty, after
-which reads and writes are in their steady relation again. At W = 254 this
-costs about 10 cycles a band.
+drains without new entries, and the hold lasts until the queue is empty. The
+queue then fills again behind the reads at the same distance, so the clash
+returns every 10 advances until the last lane's writes have wrapped as well.
+
+Bank holds therefore occur only in strips whose width is not a multiple of 4,
+from two beats before the start of each band after the first to about 32
+beats into that band. Each band after the first costs up to 40 cycles, which
+gives 0.963 pixels per cycle at W = 254 and R = 64. A tall strip whose width
+is not a multiple of 4 runs below 0.94 pixels per cycle when it is narrower
+than about 157 columns.
 
 Hold decision
 =============
@@ -259,10 +266,13 @@ Credits and output
 The credit counter starts at 16, the selector's buffer, after a core reset.
 Each beat presented with ``sum_valid`` takes one credit, at the edge that loads
 the output register. In this revision ``sum_credit[0]`` returns one credit in
-each cycle in which it is high, and the next cycle's count includes it, so a
-credit returned in the cycle in which a beat takes one leaves the count
-unchanged. The count never exceeds 16: a return at 16 is ignored. The counter
-has the width that the two-bit credit return of the ECO revision needs.
+each cycle in which it is high, and the next cycle's count includes it. The
+return is added and the sum capped at 16 before a beat issued in the same
+cycle takes its credit. A credit returned in the cycle in which a beat takes
+one therefore leaves a count below 16 unchanged. At 16 the returned credit is
+an excess and is ignored, and a beat issued in that cycle still takes its
+credit, so the count falls to 15. The counter has the width that the two-bit
+credit return of the ECO revision needs.
 
 ``sum_valid`` is a flop outside the clock gates, loaded in every cycle with
 ``advance`` and the valid bit of the beat leaving stage 6. It is high for
@@ -298,7 +308,9 @@ Resets
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are active
 low, asserted asynchronously and released through a two-flop reset synchronizer
-in their own domain. In test mode the pins drive the flops directly.
+in their own domain. The register port also has a reset synchronizer of
+``rst_n`` clocked by ``reg_clk``, which gives it a ``reg_clk`` view of the core
+reset. In test mode the pins drive the flops directly.
 
 - A core reset empties the pipeline, the write-back queue and the flush state,
   sets the credit count to 16, clears the stall count and returns the core's
@@ -314,8 +326,11 @@ in their own domain. In test mode the pins drive the flops directly.
   unknown until its first reset, and a core that runs before it can take a
   commit of an unchecked set or a stall-count clear.
 - A handshake between the domains recovers from a reset of either side. A
-  request that the core had not acknowledged when it was reset is carried out
-  after the core leaves reset. A request abandoned by a register port reset
+  request that the port had not acknowledged when the core reset began is
+  carried out after the core leaves reset, then acknowledged. While its view
+  of the core reset is asserted the port holds its request to the core low
+  and ``reg_ack`` stays low, because an acknowledge still in its synchronizer
+  may come from before the reset. A request abandoned by a register port reset
   has either been carried out by the core or not, and the port waits until
   the core side is idle before it starts the next one.
 
@@ -376,19 +391,21 @@ In every cycle ``sum_credit`` returns as many credits as its unsigned value
 that ends c, and ``sum_valid`` is high in c+1) takes one credit. The count
 moves by::
 
-    count(c+1) = min(16, count(c) + returned(c) - issued(c))
+    count(c+1) = min(16, count(c) + returned(c)) - issued(c)
 
 A credit is available in c+1 when count(c+1) is at least 1, and the scheduler
 predicts this in c as in the base revision, with any nonzero return counting
 as a return. The counter keeps its five bits.
 
-The count is capped at 16, the selector's buffer. A selector that returns more
-credits than it holds pushes the sum above 16, and the excess is dropped with
-no other effect. The count then reads 16, so the engine never counts on more
-room than the selector's buffer. For example, a count of 15 with a beat
-issued and 3 credits returned gives 16, and a count of 16 with 2 returned and
-no beat issued stays at 16. The base rule that a return at 16 is
-ignored is the one-bit case of the same cap.
+The count is capped at 16, the selector's buffer, before the issued beat takes
+its credit. A selector that returns more credits than it holds pushes the sum
+above 16, and the excess is dropped with no other effect. The count then reads
+16, or 15 when a beat is issued in the same cycle, so the engine never counts
+on more room than the selector's buffer and an excess never cancels the credit
+of a beat. For example, a count of 15 with a beat issued and 3 credits
+returned gives 15, and a count of 16 with 2 returned and no beat issued stays
+at 16. The base rule that a return at 16 is ignored is the one-bit case of the
+same cap.
 
 Pause
 -----
