@@ -17,7 +17,10 @@ Clocks and resets
 - ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. A core reset
   must be applied together with a reset of the selector's credit state,
   because the engine starts again with 16 credits. After a core reset the
-  configuration set must be committed again (write the row count last).
+  configuration set must be committed again (write the row count last). A
+  commit or stall-count access that is open when ``rst_n`` falls waits with
+  ``reg_ack`` low and is carried out and acknowledged after the core leaves
+  reset. ``rst_n`` is synchronized into both clocks inside the block.
 - Both resets must be asserted at power-up, with ``reg_rst_n`` low before
   ``rst_n`` rises. A core started before the register port's first reset can
   take a random commit or stall-count clear.
