@@ -34,13 +34,13 @@
     "plusargs": [
       "+test=workload",
       "+test=input_gaps",
-      "+test=credit_stress",
+      "+test=credit_stress,credit_excess",
       "+test=strip_flush",
       "+test=gap_latency",
       "+test=odd_widths",
       "+test=parameter_change",
       "+test=commit_boundary",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_handshake",
       "+test=register_reset",
       "+test=stall_clear_reset",
       "+test=registers"

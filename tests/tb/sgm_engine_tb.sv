@@ -240,6 +240,8 @@ module sgm_engine_tb;
   credit_policy_t credit_policy;
   bit spurious_returns;
   bit spurious_on_issue;             // every eligible cycle with a beat issued
+  int excess_return;                 // credits owed to no beat, returned with the next beat issued
+  int excess_cycle;
 
   int next_beat;
   int offer_limit;
@@ -344,6 +346,8 @@ module sgm_engine_tb;
     credit_policy = CREDIT_PROMPT;
     spurious_returns = 1'b0;
     spurious_on_issue = 1'b0;
+    excess_return = 0;
+    excess_cycle = -1;
     cycle = 0;
     next_beat = 0;
     offer_limit = 0;
@@ -458,6 +462,7 @@ module sgm_engine_tb;
           withhold_left = 4 + random_below(24);
         return buffer > 0 && random_below(4) != 0;
       end
+      CREDIT_HELD: return 1'b0;
       default: return buffer > 0;
     endcase
   endfunction
@@ -628,13 +633,13 @@ module sgm_engine_tb;
     if (spurious_returns && credited_ahead == 0 && amount < 3
         && ((spurious_on_issue && take == 1) || random_below(4) == 0)) begin
       offer = amount + 1 + random_below(3 - amount);
-      if (credit + offer - take > CREDITS && offer > buffer) begin
-        credited_ahead = CREDITS - (credit - take + buffer);
-        credits_dropped += credit + offer - take - CREDITS;
+      if (credit + offer > CREDITS && offer > buffer) begin
+        credited_ahead = CREDITS - (credit + buffer);
+        credits_dropped += credit + offer - CREDITS;
         cap_events[take]++;
-        if (credited_ahead > take + int'(presenting))
+        if (credited_ahead > int'(presenting))
           fail($sformatf("selector model: %0d credits ahead with %0d beats on their way", credited_ahead,
-                         take + int'(presenting)));
+                         int'(presenting)));
         amount = offer;
       end
     end
@@ -1046,7 +1051,14 @@ module sgm_engine_tb;
 
       // Selector and the credit count that the engine must keep
       take = expected_valid ? 1 : 0;
-      if (eco_revision && two_bit_credits) begin
+      if (excess_return > 0 && take == 1) begin
+        if (credit != CREDITS || buffer != 0 || sum_valid === 1'b1)
+          fail($sformatf("excess credit returned at a count of %0d with %0d beats held by the selector",
+                         credit, buffer));
+        returned = excess_return;
+        excess_cycle = cycle;
+        excess_return = 0;
+      end else if (eco_revision && two_bit_credits) begin
         selector_returns_two_bit(take, sum_valid === 1'b1, returned);
       end else begin
         returned = int'(selector_returns());
@@ -1076,10 +1088,12 @@ module sgm_engine_tb;
         $display("trace %0d: valid %b ready %b credit %0d flushing %b advance %b sum_valid %b return %0d, then stages %0d %0d %0d %0d %0d %0d",
                  cycle, cost_valid, cost_ready, credit, flushing, advance, sum_valid, returned,
                  stage[1], stage[2], stage[3], stage[4], stage[5], stage[6]);
+      // The cap of 16 comes before the issued beat takes its credit
       takes += take;
-      credit = credit - take + returned;
+      credit += returned;
       if (credit > CREDITS)
         credit = CREDITS;
+      credit -= take;
       if (credit < 0)
         fail("credit count below zero");
       if (sum_valid === 1'b1) begin
@@ -1904,6 +1918,231 @@ module sgm_engine_tb;
     finish_run();
   endtask
 
+  // Core reset placements in a handshake, from the rise of reg_req
+  localparam int RESET_PLACEMENTS = 53;
+  localparam real RESET_STEP_NS = 2.3;
+  localparam real RESET_HOLD_NS = 400.0;
+
+  // The request rises 2 ns after a rising edge of reg_clk and rst_n falls
+  // delay ns later. An access that was not acknowledged when the reset began
+  // must wait for the core and be acknowledged only after rst_n rises.
+  task automatic access_across_core_reset(input bit write, input int address, input logic [31:0] data,
+                                          input real delay, output logic [31:0] read_data,
+                                          output bit acknowledged_before, output real after_release_ns);
+    realtime request_time;
+    string access;
+    int cycles;
+    if (write)
+      access = $sformatf("core reset %0.1f ns after reg_req: address %0d write", delay, address);
+    else
+      access = $sformatf("core reset %0.1f ns after reg_req: address %0d read", delay, address);
+    @(posedge reg_clk);
+    #2;
+    reg_write = write;
+    reg_addr = 3'(address);
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_time = $realtime;
+    acknowledged_before = 1'b0;
+    fork
+      begin
+        #(delay);
+        acknowledged_before = reg_ack === 1'b1 || ack_rise_time >= request_time;
+        rst_n = 1'b0;
+        clear_low = 0;
+        clear_high = 0;
+        #(RESET_HOLD_NS);
+        release_core_reset();
+      end
+      begin
+        cycles = 0;
+        do begin
+          @(negedge reg_clk);
+          cycles++;
+          if (cycles > 2000) begin
+            fail({access, " never acknowledged"});
+            break;
+          end
+        end while (reg_ack !== 1'b1);
+        read_data = reg_rdata;
+        #1;
+        reg_req = 1'b0;
+        reg_idle_inputs();
+        do
+          @(negedge reg_clk);
+        while (reg_ack !== 1'b0);
+      end
+    join
+    after_release_ns = ack_rise_time - core_release_time;
+    if (!acknowledged_before) begin
+      if (ack_rise_time < core_release_time)
+        fail($sformatf("%s acknowledged %0.1f ns after rst_n fell, with rst_n still low",
+                       access, ack_rise_time - request_time - delay));
+      else if (after_release_ns > (CORE_ACK_CYCLES + 2) * reg_period_ns)
+        fail($sformatf("%s acknowledged %0.1f ns after the core reset ended", access, after_release_ns));
+    end
+  endtask
+
+  // The strip is sent again after every placement, so its beats are checked
+  // and then cleared for the next pass.
+  task automatic replay_strip(input int s);
+    next_beat = strip_first[s];
+    release_strip(s);
+    drain(10);
+    for (int b = strip_first[s]; b < strip_first[s] + strip_stored[s]; b++) begin
+      if (!beat_transferred[b] || !beat_presented[b])
+        fail($sformatf("beat %0d of strip %0d: transferred %b, presented %b", b - strip_first[s], s,
+                       beat_transferred[b], beat_presented[b]));
+      beat_transferred[b] = 1'b0;
+      beat_presented[b] = 1'b0;
+    end
+    if (strip_offered[s] != strip_total[s] || strip_matched[s] != strip_total[s])
+      fail($sformatf("strip %0d (%0d x %0d): %0d beats offered, %0d sums matched, N = %0d",
+                     s, strip_width[s], strip_rows[s], strip_offered[s], strip_matched[s], strip_total[s]));
+    strip_offered[s] = 0;
+    strip_matched[s] = 0;
+  endtask
+
+  task automatic run_core_reset_handshake();
+    localparam int STRIP = 2;
+    logic [31:0] value;
+    logic [31:0] ignored;
+    bit acknowledged_first;
+    real after_ns;
+    real delay;
+    longint stalls_before;
+    longint stalls_after;
+    int reads_waited;
+    int commits_waited;
+    int errors_before;
+    watchdog_cycles = 50000;
+    gap_policy = GAP_RANDOM;
+    gap_percent = 10;
+    reads_waited = 0;
+    commits_waited = 0;
+
+    // Strip 2 of the case is 16 x 8 with P1 20 and P2 60, so a lost commit
+    // frames it with the reset set and its sums fail.
+    load_case("core_reset");
+    start_up();
+    write_strip_fields(STRIP);
+
+    // Stall-count reads, each after a strip with input gaps. Each sweep ends
+    // at its first failing placement, so that the other sweep still runs.
+    errors_before = errors;
+    for (int placement = 0; placement < RESET_PLACEMENTS && errors == errors_before; placement++) begin
+      delay = placement * RESET_STEP_NS;
+      commit_strip(STRIP);
+      replay_strip(STRIP);
+      stalls_before = stall_total;
+      if (stalls_before == 0)
+        fail("no stall counted before the stall-count read");
+      access_across_core_reset(1'b0, 4, 32'd0, delay, value, acknowledged_first, after_ns);
+      if (acknowledged_first) begin
+        if (longint'(value) != stalls_before)
+          fail($sformatf("stall count read before the reset gives %0d, expected %0d", value, stalls_before));
+        $display("core reset %5.1f ns after reg_req: stall count %0d read before it", delay, value);
+      end else begin
+        reads_waited++;
+        stalls_after = ack_rise_time > core_release_time ? ack_stall_high : 0;
+        if (longint'(value) > stalls_after)
+          fail($sformatf("stall count read across the reset gives %0d, %0d counted after the reset and %0d before it",
+                         value, stalls_after, stalls_before));
+        if (after_ns >= 0)
+          $display("core reset %5.1f ns after reg_req: stall count %0d read %0.1f ns after rst_n rose, %0d before the reset",
+                   delay, value, after_ns, stalls_before);
+      end
+    end
+
+    // Commits of the set, each followed by the strip that it frames. A commit
+    // acknowledged before the reset is undone by it and is made again.
+    errors_before = errors;
+    for (int placement = 0; placement < RESET_PLACEMENTS && errors == errors_before; placement++) begin
+      delay = placement * RESET_STEP_NS;
+      access_across_core_reset(1'b1, 3, strip_rows[STRIP], delay, ignored, acknowledged_first, after_ns);
+      if (acknowledged_first) begin
+        $display("core reset %5.1f ns after reg_req: commit acknowledged before it", delay);
+        commit_strip(STRIP);
+      end else begin
+        commits_waited++;
+        if (after_ns >= 0)
+          $display("core reset %5.1f ns after reg_req: commit acknowledged %0.1f ns after rst_n rose", delay, after_ns);
+      end
+      replay_strip(STRIP);
+    end
+
+    // The sweep must meet handshakes on both sides of the acknowledge
+    $display("placements waiting for the core: %0d stall-count reads and %0d commits of %0d each",
+             reads_waited, commits_waited, RESET_PLACEMENTS);
+    if (errors == sequence_errors
+        && (reads_waited == 0 || reads_waited == RESET_PLACEMENTS
+            || commits_waited == 0 || commits_waited == RESET_PLACEMENTS))
+      fail("the reset placements do not span the acknowledge");
+    finish_run();
+  endtask
+
+  // After a core reset the count is 16 and the selector holds nothing. A
+  // credit returned with the first beat issued is owed to no beat, so exactly
+  // 16 beats may follow before cost_ready stays low.
+  task automatic run_credit_excess();
+    localparam int HOLD_CYCLES = 40;
+    int amount;
+    int presented;
+    int ready_high;
+    int window;
+    watchdog_cycles = 6000;
+    two_bit_credits = eco_revision;
+    load_case("parameter_change");
+    start_up();
+    for (int s = 0; s < strip_count; s++) begin
+      amount = eco_revision ? s + 1 : 1;
+      if (s > 0) begin
+        assert_core_reset();
+        wait_clk(4);
+        release_core_reset();
+      end
+      credit_policy = CREDIT_HELD;
+      write_strip_fields(s);
+      commit_strip(s);
+      wait_clk(8);
+      excess_return = amount;
+      release_strip(s);
+      do begin
+        @(negedge clk);
+        #1;
+      end while (excess_return != 0);
+
+      // Beats presented from the excess return on, then a hold without credits
+      presented = 0;
+      ready_high = 0;
+      window = 0;
+      while (window < HOLD_CYCLES) begin
+        @(negedge clk);
+        #1;
+        if (sum_valid === 1'b1)
+          presented++;
+        if (presented >= CREDITS) begin
+          window++;
+          if (cost_ready === 1'b1)
+            ready_high++;
+        end
+        if (cycle > excess_cycle + CREDITS + LATENCY + HOLD_CYCLES + 20)
+          break;
+      end
+      $display("strip %0d: return of %0d at a count of 16 in cycle %0d with a beat issued, none after it: %0d beats presented, cost_ready high in %0d of %0d cycles after the sixteenth",
+               s, amount, excess_cycle, presented, ready_high, window);
+      if (presented != CREDITS)
+        fail($sformatf("%0d beats presented on 16 credits", presented));
+      if (ready_high != 0)
+        fail($sformatf("cost_ready high in %0d cycles with the credits spent", ready_high));
+
+      credit_policy = CREDIT_PROMPT;
+      drain(10);
+      check_strip_beats(s);
+    end
+    finish_run();
+  endtask
+
   // ECO RUNS
 
   task automatic start_eco_run();
@@ -2239,6 +2478,8 @@ module sgm_engine_tb;
         "register_reset": run_register_reset();
         "stall_clear_reset": run_stall_clear_reset();
         "registers": run_registers();
+        "core_reset_handshake": run_core_reset_handshake();
+        "credit_excess": run_credit_excess();
         "eco_credits": run_eco_credits();
         "eco_pause_steady": run_eco_pause_steady();
         "eco_pause_boundary": run_eco_pause_boundary();
