@@ -40,11 +40,16 @@ proc read_routed_parasitics {odb spef} {
         [list write_spef $spef]]
     exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) << [join $commands \n] \
         >@ stdout 2>@ stderr
+    set ::routed_spef $spef
+    load_routed_parasitics
+}
+
+proc load_routed_parasitics {} {
     estimate_parasitics -placement
     foreach {corner scale} {slow 1.12 fast 0.88} {
-        exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $spef.$corner
-        read_spef -corner $corner $spef.$corner
-        file delete $spef.$corner
+        exec sed "0,/^\\*C_UNIT/s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $::routed_spef > $::routed_spef.$corner
+        read_spef -corner $corner $::routed_spef.$corner
+        file delete $::routed_spef.$corner
     }
 }
 
@@ -181,6 +186,7 @@ proc upsize_overloaded {{checks -max_capacitance}} {
         incr upsized
     }
     utl::info FLW 983 "$upsized drivers over their [join [string map {-max_ {}} $checks] { or }] limit upsized."
+    return $upsized
 }
 
 # FENCE RULES FOR NEW CELLS
@@ -375,7 +381,13 @@ proc eco_round {round hold_margin setup_margin} {
         upsize_overloaded
         set sequence sizeup,swap,clone,split
     } else {
-        upsize_overloaded {-max_capacitance -max_slew}
+        # A master swapped outside the resizer leaves the estimator out of step
+        # with the extracted wires, and the next repair then stops with EST-0104
+        # (run 30, one driver upsized in round 2). The extracted wires are read
+        # again after such a swap. The swapped cells keep their pins and wires.
+        if {[upsize_overloaded {-max_capacitance -max_slew}]} {
+            load_routed_parasitics
+        }
         set sequence sizeup,swap
     }
 
