@@ -98,11 +98,11 @@ pair channel                front of the mouths (run record "Global
                             pair-capture RTL"); the copies load from the
                             scheduler's next position, which adds the
                             stepped counters to the decision's fan-out
-credit cap before the       a credit that the selector did not owe, returned port trace: 20,000 cycles
-issued beat is taken off    at a full count in the cycle of an issued beat,  of the trace frozen before
-                            cancelled that beat's credit, so 17 beats could  match with this change
-                            be presented into the 16-entry buffer; both      alone; bench passes
-                            credit flags are unchanged
+credit cap before the       a credit that the selector did not owe,          port trace: 20,000 cycles
+issued beat is taken off    returned at a full count in the cycle of an      of the trace frozen before
+                            issued beat, cancelled that beat's credit, so    match with this change
+                            17 beats could be presented into the 16-entry    alone; bench passes
+                            buffer; both credit flags are unchanged
 ==========================  ===============================================  ============================
 
 Frozen revision

@@ -53,6 +53,10 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 28     e158c31   global route    -0.090       -0.123    +0.086      0           not run    n/a          17_liberty_0_1_4
 28     e158c31   detailed route  -0.117       -0.731    -0.157      0           0 router   n/a          17_liberty_0_1_4
 28     e158c31   sign-off        +0.043       0.0       +0.056      0           0          53.82%       17_liberty_0_1_4
+29     adb85a1   global route    -0.259       n/a       +0.035      GRT-0116    not run    n/a          18_release_1_4
+30     adb85a1   global route    -0.008       -0.009    +0.066      0           not run    n/a          18_release_1_4
+30     adb85a1   detailed route  -0.156       -1.649    -0.109      0           0 router   n/a          18_release_1_4
+30     adb85a1   sign-off        +0.129       0.0       +0.026      0           0          n/a          18_release_1_4
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -190,6 +194,16 @@ Its global route equals run 27's; its detailed-route row is the timing
 ECO's figure before repair, after the antenna rounds with diodes at every
 gate within 10% of its rule. Both revisions gave SIGNOFF PASS, and
 runs/signoff.csv holds their rows (commit fc6d168).
+
+Run 29 is ``make gds`` on 8 threads from an empty build folder in a fresh
+clone of 5ab3efd, the RTL of release 1.4 with release 1.3's flow. Its
+global-route row is the first repair round's figure; the second round's
+incremental route stopped with GRT-0116. Run 30 starts from a fresh clone
+of bc43039 (every net routed again after such an overflow, and a third
+round), and its clone moved to 3e953b0 after the timing-ECO stage had
+stopped with EST-0104; stages 1 to 5 were kept. Its global-route row is
+the stage's last figure (flow SDC) and its detailed-route row the timing
+ECO's figure before repair (hold at fast).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -1,0 +1,206 @@
+Release 1.4: register port across a core reset, and the credit cap
+==================================================================
+
+Two faults of the RTL were found in both revisions. Neither touches the
+data of normal traffic, but in each the block broke a rule of its own
+interface. Both are mended in the frozen RTL (commit adb85a1) and, through
+``eco/rtl.patch``, in the ECO revision, and both revisions were laid out
+and signed off again.
+
+Register port across a core reset
+---------------------------------
+
+A commit (write to address 3) or a stall-count access (address 4) crosses
+to the core by a four-phase handshake. When ``rst_n`` fell after the core
+had raised its acknowledge but before the port had seen it, the reset
+cleared the core's sets and its acknowledge, but the 1 already in the
+port's acknowledge synchronizer completed the handshake. ``reg_ack`` then
+rose during the reset, the commit was lost, and a stall-count read
+returned the count from before the reset.
+
+``rst_n`` now also has a reset synchronizer on ``reg_clk``
+(``u_reset_core_register``). Its output asserts with the pin, and while it
+is low the port holds ``commit_request`` and ``stall_request`` low. Once
+the view is released the port waits for its acknowledge synchronizer to
+read 0 and raises the request again, so the access is carried out after
+the reset and then acknowledged. The view is released at least two
+``reg_clk`` edges after the pin, so an acknowledge from before the reset
+has left the synchronizer by then. The crossing is the raw reset into a
+two-flop reset synchronizer, the scheme that ``rst_n`` already has on
+``clk``, and the pin's bound of one core period covers it.
+
+Credit cap against an issued beat
+---------------------------------
+
+The count moved by ``min(16, count + returned - issued)``. At a full count
+a credit that the selector did not owe, returned in the cycle of an issued
+beat, cancelled that beat's credit, so 17 beats could be presented into
+the 16-entry buffer. The count now moves by ``min(16, count + returned) -
+issued`` in both revisions. For a selector that returns only what it
+holds the two orders agree, so the credit prediction and ``cost_ready``
+are unchanged.
+
+Tests
+-----
+
+===========================  =======================================  =====================================
+check                        RTL before adb85a1                       RTL of adb85a1
+===========================  =======================================  =====================================
+base bench                   14 of 16 runs                            16 of 16 runs
+ECO bench                    12 of 16 runs                            16 of 16 runs
+cycle model self-test        fails in both revisions                  passes in both revisions
+port trace, seed 1           (frozen from it)                         first differs at ``reg_clk`` cycle 330
+port trace, credit change    20,000 cycles match                      n/a
+===========================  =======================================  =====================================
+
+The bench sequence ``core_reset_handshake`` sweeps a core reset over 53
+placements from 0 to 119.6 ns after ``reg_req`` rises. On the old RTL it
+failed with::
+
+    BENCH FAIL [core_reset_handshake] cycle 7608: core reset 59.8 ns after reg_req: address 4 read acknowledged 38.2 ns after rst_n fell, with rst_n still low
+    BENCH FAIL [core_reset_handshake] cycle 16076: core reset 73.6 ns after reg_req: address 3 write acknowledged 24.4 ns after rst_n fell, with rst_n still low
+
+and ``credit_excess`` with::
+
+    BENCH FAIL [credit_excess] cycle 83: cost_ready high with no credit
+    BENCH FAIL [credit_excess] cycle 84: selector holds 17 beats, more than its 16 credits
+
+The cycle model's self-test returns unowed credits at a full count and
+checks that the count plus the beats that the selector holds never
+exceeds 16. With the old order it fails (``16 credits with 1 beats
+held``). The port trace was frozen again from adb85a1 (hold-loop record,
+section Frozen revision). Coverage is 100% of lines and 98.93% of
+branches, and the mutants check passes with the same three survivors.
+
+Run 29: the global-route stage overflowed
+-----------------------------------------
+
+Run 29 is ``make gds`` on 8 threads from an empty build folder in a fresh
+clone of 5ab3efd, with the flow of release 1.3. Its global-route stage
+stopped after 20 minutes::
+
+    worst slack max -1.008          (first route, before repair)
+    worst slack max -0.259          (after the first repair round, 806 s)
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage's first route had no overflow (Metal2 at 48.96% of its
+resource, Metal3 at 32.73%). The second repair round took 158 s, against
+26 s in run 27, and its incremental route, which reroutes only the nets
+that changed, ended with overflow. Run 23 had stopped the same way after
+its global-route diodes. The hook did not write the failing route's
+congestion report, so where the overflow stood was not read.
+
+Commit bc43039 makes the repair round one procedure of
+``flow/route_repair.tcl``. When its incremental route fails, every net is
+routed again with the stage's own arguments, and a third round repairs on
+those routes. A round whose incremental route passes does what it did
+before.
+
+Run 30: the release run
+-----------------------
+
+Run 30 is ``make gds`` on 8 threads from an empty build folder in a fresh
+clone of bc43039. Stages 1 to 4 wrote databases byte-equal to run 29's
+(``3_place.odb`` and ``4_cts.odb`` by SHA-1), and the global-route stage
+met the same overflow and then took 41 minutes::
+
+    worst slack max -0.259          (after round 1, 785 s)
+    [WARNING FLW-0952] Incremental global route failed (GRT-0116), every net routed again.
+    Total          3012890        719042           23.87%             0 /  0 /  0
+    worst slack max -0.135          (on the full route)
+    worst slack min -0.036
+    worst slack max -0.008          (after round 3, 1207 s)
+    tns max -0.009
+    worst slack min 0.066
+
+The detailed route had 0 violations, and the antenna rounds of
+``flow/antenna_margin.tcl`` left no net over the rule and no gate within
+10% of it after three rounds::
+
+    [INFO FLW-0996] Antennas (route, after 0 rounds): 499 nets over the rule, 626 gates within 10% of it.
+    [INFO FLW-0996] Antennas (route, after 3 rounds): 0 nets over the rule, 0 gates within 10% of it.
+    [INFO FLW-0971] Before the ECO at slow: setup WNS -0.156 ns, TNS -1.649 ns, hold WNS -0.071 ns, TNS -0.141 ns.
+    [INFO FLW-0971] Before the ECO at fast: setup WNS 2.873 ns, TNS 0.000 ns, hold WNS -0.109 ns, TNS -0.500 ns.
+
+The timing-ECO stage then stopped in its second round::
+
+    [INFO FLW-0971] After ECO round 1 at slow: setup WNS -0.120 ns, TNS -0.383 ns, hold WNS 0.293 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 1 at fast: setup WNS 2.862 ns, TNS 0.000 ns, hold WNS 0.026 ns, TNS 0.000 ns.
+    [INFO FLW-0972] After ECO round 1: 9 setup and 0 hold violations, 1 slew, 0 capacitance and 3 fanout.
+    [INFO FLW-0983] 1 drivers over their capacitance or slew limit upsized.
+    [ERROR EST-0104] inconsistent parasitics state
+
+Round 1 had upsized nothing, and no earlier run had upsized a driver in a
+later round. A session on run 30's routed database with its extracted
+wires stopped the same way at ``repair_timing`` after three cells were
+swapped by ``swapMaster``, and also after ``replace_cell``. With the
+extracted wires read again after the swap, the repair started. Commit
+3e953b0 reads the round's extraction again whenever a later round upsizes
+a driver. The clone moved to 3e953b0, whose stage inputs differ from
+bc43039's only in ``flow/route_eco.tcl``, so ``make gds`` kept stages 1 to
+5 (by their stamps) and ran the timing ECO stage and the later ones again.
+
+With 3e953b0 the second round upsized the same driver, read its extracted
+wires again and closed setup::
+
+    [INFO FLW-0983] 1 drivers over their capacitance or slew limit upsized.
+    [INFO FLW-0975] 8 cells added or resized, 0 removed.
+    [INFO FLW-0971] After ECO round 2 at slow: setup WNS 0.110 ns, TNS 0.000 ns, hold WNS 0.293 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 2 at fast: setup WNS 2.862 ns, TNS 0.000 ns, hold WNS 0.026 ns, TNS 0.000 ns.
+    [INFO FLW-0972] After ECO round 2: 0 setup and 0 hold violations, 0 slew, 0 capacitance and 3 fanout.
+
+The stage wrote the final database and the GDS, and ``make signoff
+SIGNOFF_ARGS=--record`` followed in the same clone.
+
+Sign-off of run 30
+------------------
+
+The base's sign-off fails one check::
+
+    FAIL  electrical   13 of 19 items passed, 152 s
+        fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_1_0_0_reg_clk/X 16 (at most 8), clkbuf_1_1_0_reg_clk/X 16 (at most 8)
+
+and the same two pins in each corner of both modes. The ``reg_clk`` tree
+has 160 sinks, two more than release 1.3, since the new reset
+synchronizer's flops are on ``reg_clk``. In the final netlist the root
+drives two ``sg13g2_buf_16`` branch buffers, and each of them drives 16
+leaf buffers (``clkbuf_5_*__f_reg_clk``, five sinks each) with no level
+between them. The tree builder holds the leaf clusters to 8 sinks
+(``CTS_CLUSTER_SIZE``), but nothing holds a branch buffer to the Liberty's
+fanout limit of 8. Why run 30's tree has 32 leaves without the levels
+between them, and what release 1.3's tree looked like, was not read. The
+mend belongs to the clock-tree stage (a branch split into drivers of at
+most 8 loads each, in ``flow/cts_repair.tcl``) or to an ECO of the routed
+database that copies each branch buffer and gives the copy half of the
+leaves, followed by a new sign-off of both revisions. Neither was run in
+this session.
+
+The ECO revision's layout (35 cells added, 2 moved, 2 resized, 31
+removed, 3 antenna diodes, 19 nets rerouted) fails the same electrical
+items on the same two pins. Its other checks that had finished at
+hand-in (26, frozen included) passed; its DRC and its own checks were
+still running and were stopped with the session's runs.
+
+========================================  ==========================  ====================================
+figure (sign-off, run 30)                 base                        ECO revision
+========================================  ==========================  ====================================
+verdict                                   FAIL (electrical)           electrical fails; DRC not finished
+setup at slow                             +0.1290 ns                  +0.1300 ns
+hold at fast                              +0.0256 ns                  +0.0253 ns
+power, functional (typical)               208.14 mW                   not read
+IR drop                                   0.232% VDD, 0.128% VSS      ir check passes
+cells in the synthesized netlist          99,793                      not read
+========================================  ==========================  ====================================
+
+The base's own checks passed: floorplan (mouths 58 to 59%, 8 chains of
+118 to 1,672 flops), clock insertion delay 2.455 ns, four-state reset
+check, scan shift of every chain, ECO margin 0.5976 ns, shift power
+50.9 mW, and no antenna value within 10% of its rule. Hold at fast fell
+to +0.0256 ns (+0.0562 ns in release 1.3), since the timing ECO repairs
+hold only where an endpoint fails and ended at +0.026 ns by its own
+count. ``--record`` rewrote the clone's runs/signoff.csv, whose rows were
+not taken into the repository, because neither revision passed.
+
+Not run for release 1.4: the hand-off views, the stricter antenna probe
+deck, a record check, and CI after 0d08d94 (later commits change the
+global-route and timing-ECO hooks, which CI does not run, and documents).

@@ -12,8 +12,8 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 28 (release 1.3, commit fc6d168, Liberty 0.1.4; the ECO
-revision's layout differs from it in 43 added, 43 removed, 2 moved and 4 resized cells), drawn by `flow/picture.py`: the macro column
+Routed base revision of run 30 (release 1.4, commit 3e953b0; the ECO
+revision's layout differs from it in 35 added, 31 removed, 2 moved and 2 resized cells), drawn by `flow/picture.py`: the macro column
 on the east edge with its pair channels (cells in the colour of their
 memory unit) and the minima channel, the lanes in blue, green, orange and
 purple, the scheduler in red, the register port in black on the west edge
@@ -30,218 +30,189 @@ since the lanes are not fenced; the pins follow the stripes.
 | 1.1 | 941afef | 17 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | a5b344c | 22 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | fc6d168 | 28 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.4 | 3e953b0 | 30 | SIGNOFF FAIL (electrical) | electrical fails; DRC and own checks not finished at hand-in |
 
-Release 1.3 (run record "Release 1.3: the block on the PDK's standard-cell
-Liberty 0.1.4") moves the flow, both sign-off configurations and the
-project's own scripts from the platform's copy of the standard-cell
-Liberty (0.1.3) to the PDK's (0.1.4), and closes both revisions on it.
-The PDK's copy gives nearly every input pin a capacitance range, whose
-upper end setup reads about 10% heavier; run 22's layout read setup
--0.231 ns on it. Synthesis now maps against the slow corner with a 6.0 ns
-target, the global-route stage repairs twice, every antenna ratio is kept
-10% under the kit's rule by diodes after the detailed route
-(`flow/antenna_margin.tcl`), and the ECO layout resizes the cells of its
-critical paths on its extracted wires.
+Release 1.4 (run record "Release 1.4: register port across a core reset,
+and the credit cap") mends two faults of the RTL in both revisions. A
+commit or stall-count access that a core reset met after the core had
+acknowledged it, but before the register port had seen that, was
+acknowledged during the reset and lost. The register port now has a
+`reg_clk` view of the core reset and holds its requests while the core is
+in reset, so such an access is carried out after the reset and then
+acknowledged. The credit count is capped at 16 before an issued beat takes
+its credit, so a credit that the selector does not owe can no longer
+cancel a beat's credit. The testbench has a test for each
+(`core_reset_handshake` and `credit_excess`) that fails on the RTL of
+release 1.3, and the port trace was frozen again. The layout was built
+again: the global-route stage now routes every net again when a repair
+round's incremental route overflows (commit bc43039), and the timing ECO
+reads its extracted wires again after a later round upsizes a driver
+(commit 3e953b0).
 
-Run 28 is `make signoff SIGNOFF_ARGS=--record` on 8 threads from an empty
-build folder in a fresh clone of e3ab6c8, with no change during the run.
-Both revisions gave SIGNOFF PASS, and the project's own checks passed on
-both final databases. Its rows are in runs/signoff.csv (commit fc6d168,
-the release commit; later commits change documents only).
+Run 30 is `make gds` on 8 threads from an empty build folder in a fresh
+clone of bc43039, then, after the timing-ECO stage stopped (EST-0104),
+`make gds` again in the same clone moved to 3e953b0, which changes only
+`flow/route_eco.tcl` among the stage inputs and so kept stages 1 to 5,
+and then `make signoff SIGNOFF_ARGS=--record` there. Neither revision is signed off: the base's sign-off fails the electrical check on two `reg_clk` branch buffers that drive 16 loads each, against the Liberty's fanout limit of 8, and every other check of the base passes. The project's own checks passed on the base's final database.
 
-- `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 28).
-- `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 28).
-- The lock check has no locked limits to compare in a clone. In the
-  project's checkout `signoff run --only lock,design,bench` passes.
-- A plain `make signoff` of the release commit fc6d168 in run 28's
-  folder rebuilt no layout stage and gave `SIGNOFF PASS sgm_engine: 29
-  passed` and `SIGNOFF PASS sgm_engine_eco: 30 passed`, the record check
-  passing in both (17 and 18 figures within 2% of runs/signoff.csv).
+- `SIGNOFF FAIL sgm_engine (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 30).
+- ECO revision: the 26 checks that had finished at hand-in passed, frozen included (35 added, 2 moved, 2 resized, 31 removed), and electrical fails on the same two pins. Its DRC and the own checks of its final database were still running at hand-in and were stopped with it.
 
-What moved from release 1.2 to 1.3 (base revision, sign-off and own checks):
+What moved from release 1.3 to 1.4 (base revision, sign-off and own checks):
 
-| figure | release 1.2 (run 22) | release 1.3 (run 28) |
+| figure | release 1.3 (run 28) | release 1.4 (run 30) |
 |---|---|---|
-| standard-cell Liberty | platform copy, 0.1.3 | PDK, 0.1.4 |
-| setup at slow | +0.0541 ns | +0.0425 ns (ECO revision +0.0660 ns) |
-| hold at fast | +0.0660 ns | +0.0562 ns (ECO revision +0.0560 ns) |
-| power, functional (typical) | 206.2 mW | 208.0 mW |
-| cell area | 1.449 mm2 | 1.452 mm2 |
-| cells in the synthesized netlist | 93,741 | 99,934 |
-| clock insertion delay (own, slow) | 2.603 ns | 2.561 ns |
-| hold-decision margin (own) | 0.5052 ns | 0.3766 ns |
-| cells added or moved by the ECO | 41 | 45 (43 added, 2 moved; 4 resized) |
+| setup at slow | +0.0425 ns (ECO revision +0.0660 ns) | +0.1290 ns (ECO revision +0.1300 ns) |
+| hold at fast | +0.0562 ns (ECO revision +0.0560 ns) | +0.0256 ns (ECO revision +0.0253 ns) |
+| setup after the global-route stage (flow SDC) | -0.090 ns | -0.008 ns |
+| setup before the timing ECO (flow SDC) | -0.117 ns | -0.156 ns |
+| power, functional (typical) | 208.0 mW | 208.1 mW |
+| cell area | 1.452 mm2 | 1.454 mm2 |
+| cells in the synthesized netlist | 99,934 | 99,793 |
+| clock insertion delay (own, slow) | 2.561 ns | 2.455 ns |
+| hold-decision margin (own) | 0.3766 ns | 0.5976 ns |
+| cells added or moved by the ECO | 45 (43 added, 2 moved; 4 resized) | 37 (35 added, 2 moved; 31 removed, 2 resized) |
 
-Release 1.2 (run 22, commit a5b344c) is the same RTL on the platform's
-Liberty 0.1.3 (run record "Release 1.2: the sized clock branches in one
-whole run"). Release 1.1 (run 17, commit 941afef, with its documents up to
-04cfca1) had the full-size clock buffers: 272.8 mW and 1.578 mm2 of cells,
-+0.047 ns of setup and +0.039 ns of hold (run record "Channel mouths: the
-timing ECO's new cells in their channels"). Release 1.0 has the figures of
-runs 12 and 13 (run record "Setup closure and release 1.0"), with five
-channel mouths over 60% as its one open target.
+Release 1.3 (run 28, commit fc6d168) is the RTL before the two mends on
+the PDK's Liberty 0.1.4 (run record "Release 1.3: the block on the PDK's
+standard-cell Liberty 0.1.4"). Release 1.2 (run 22, commit a5b344c) is
+the same RTL on the platform's Liberty 0.1.3 (run record "Release 1.2:
+the sized clock branches in one whole run"). Release 1.1 (run 17, commit
+941afef, with its documents up to 04cfca1) had the full-size clock
+buffers: 272.8 mW and 1.578 mm2 of cells, +0.047 ns of setup and +0.039
+ns of hold (run record "Channel mouths: the timing ECO's new cells in
+their channels"). Release 1.0 has the figures of runs 12 and 13 (run
+record "Setup closure and release 1.0"), with five channel mouths over
+60% as its one open target.
 
 ## Targets and results
 
-| target | required | base (run 28) | ECO revision (run 28) | state |
+The base of run 30 fails one sign-off check (electrical: fanout of two
+`reg_clk` branch buffers), so release 1.4 is not signed off and release
+1.3 (run 28) stays the signed-off state of the layout. The table gives
+run 30's figures where it has them.
+
+| target | required | base (run 30) | ECO revision (run 30) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.0425 ns | +0.0660 ns | met |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0562 ns at fast | +0.0560 ns at fast | met |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.1290 ns | +0.1300 ns | met |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0256 ns at fast | +0.0253 ns at fast | met |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions and clocks pass | pass | met |
 | clock pins | slew at most 150 ps at typical | clocks check passes | clocks check passes | met |
-| electrical limits | Liberty's and the SDC's | every limit met | every limit met | met |
-| clock insertion delay | at most 3.0 ns over every sink | 2.561 ns (own, flow SPEF) | not read | met (base) |
-| DRC | clean, no waiver | clean with the kit's deck | clean with the kit's deck | met |
+| electrical limits | Liberty's and the SDC's | fails: `clkbuf_1_0_0_reg_clk` and `clkbuf_1_1_0_reg_clk` drive 16 loads each (limit 8), every corner and mode | fails on the same two pins | open |
+| clock insertion delay | at most 3.0 ns over every sink | 2.455 ns (own, flow SPEF) | not read | met (base) |
+| DRC | clean, no waiver | clean with the kit's deck | not finished at hand-in | met (base) |
 | LVS | clean | pass | pass | met |
-| static IR drop per rail | 3% | 0.20% on VDD, 0.15% on VSS | ir check passes | met |
-| power, functional mode | reported | 208.0 mW at typical | 208.0 mW at typical, 65.6 mW of it in the clock tree | reported |
-| power, scan shift mode | reported | 50.9 mW at typical, 13.4 mW of it in the clock tree (`scripts/shift_power.sh`) | 50.9 mW | reported |
-| global and detailed route | no overflow, no violation | 0 overflow, 0 violations | 0 routing violations after the ECO route | met |
-| antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck: no marker | kit rule met; 0 values within 10% | met |
-| four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
-| scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
+| static IR drop per rail | 3% | ir check passes (0.23% on VDD, 0.13% on VSS) | ir check passes | met (base) |
+| power, functional mode | reported | 208.1 mW at typical | power check passes | reported |
+| global and detailed route | no overflow, no violation | 0 overflow (after every net was routed again), 0 violations | routing check passes | met (base) |
+| antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck not run | kit rule met; own check not finished at hand-in | met (base) |
+| four-state check of the final netlist | no control output unknown after reset | pass | not finished at hand-in | met (base) |
+| scan shift | every chain shifts | 8 chains pass | not finished at hand-in | met (base) |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
-| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.3766 ns (`scripts/eco_margin.tcl`) | not required | met |
-| cells added or moved by the ECO | at most 250 | not applicable | 45: 43 added, 2 moved (43 removed, 4 resized) | met |
-| starting utilization | 53% plus or minus 1 | 53.82% final | not read | met (base) |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5976 ns (`scripts/eco_margin.tcl`) | not required | met |
+| cells added or moved by the ECO | at most 250 | not applicable | 37: 35 added, 2 moved (31 removed, 2 resized) | met |
+| starting utilization | 53% plus or minus 1 | not read in run 30 | not read | not read |
 | channel mouths | at most 60% of the tracks | 58 to 59% on all seven | not read | met (base) |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
-| planned size | 43,332 cells at four lanes (specification, Size) | 51,334 logic cells and flops in the synthesized netlist (counted on run 27's, which run 28's synthesis equals), under the ceiling of 62,000; the size check passes | size check passes | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 28's sign-off of e3ab6c8 (runs/signoff.csv) and
-from the project's own checks in the same run (run record "Release 1.3:
-the block on the PDK's standard-cell Liberty 0.1.4"). The IR drop and the
-clock-tree share of power come from the plain `make signoff` of fc6d168
-on run 28's databases. The bench figures and the port trace
-(`scripts/port_trace.sh` and `eco/port_trace_pins_low.sh` on the RTL) do
-not depend on the layout and are those of the RTL, which is unchanged
-since release 1.0.
+Figures come from run 30's sign-off of 3e953b0 and from the project's own
+checks in the same run (run record "Release 1.4: register port across a
+core reset, and the credit cap"). runs/signoff.csv still holds release
+1.3's rows, since run 30 did not pass. The bench figures and the port
+trace do not depend on the layout and are those of the RTL of adb85a1.
 
 ## Status
 
-Both revisions are signed off in release 1.3 (run 28, commit fc6d168) on
-the PDK's Liberty 0.1.4, as they were in releases 1.2 (run 22), 1.1 (run
-17) and 1.0 (runs 12 and 13) on the platform's Liberty 0.1.3. Every open
-item stands in the list below. There is no pending list.
+Release 1.3 (run 28, commit fc6d168) is the last signed-off state of both
+revisions. Its RTL has the two faults that release 1.4 mends. The RTL,
+testbench, models and documents of release 1.4 are in main, and its
+layout (run 30) misses sign-off on one check of each revision. There is
+no pending list.
 
 Closed:
 
-- One library everywhere: the flow, both sign-off configurations and the
-  project's clock latency, ECO margin, shift power and scan scripts read
-  the PDK's standard-cell and SRAM Liberty (commit 94aed5d), and run 27's
-  sign-off scripts show the PDK's files (run record "Release 1.3: the
-  block on the PDK's standard-cell Liberty 0.1.4").
+- Register port across a core reset: a commit or stall-count access that
+  the port had not acknowledged when the core reset began waits and is
+  carried out after the reset, then acknowledged (commit adb85a1). The
+  bench sequence `core_reset_handshake` sweeps the reset over 53
+  placements and failed on the RTL of release 1.3 (15 of 53 reads and 18
+  of 53 commits acknowledged during the reset in the base).
+- Credit cap: the count is capped at 16 before an issued beat takes its
+  credit, in both revisions (commit adb85a1). `credit_excess` failed on
+  the RTL of release 1.3 with 17 beats presented into the 16-entry
+  buffer. The cycle model's self-test checks the same bound and fails
+  with the old order.
+- Port trace frozen again from adb85a1, with its reason in the hold-loop
+  record. The credit change alone matches the earlier trace in all
+  20,000 cycles.
+- Documents: the bank-hold cost (up to 40 cycles for each band after the
+  first, 0.963 pixels per cycle at W = 254 and R = 64), the open points of
+  the register handshake, and the core-reset and credit rules of the
+  mended RTL (specification, interface, hold-loop record, integration
+  notes).
 - Both revisions' function: specification, interface, review table (R1 to
-  R18), hold-loop record with the ECO revision's change, reference model
-  and bank schedule model, RTL of every unit, and the testbench with 12
-  bench runs for each revision. The ECO revision's twelve runs hold all
-  seventeen sequences: five runs play a base sequence and then a
-  register-port sequence, with both resets between them (run record "ECO
-  bench: seventeen sequences in twelve runs"), and a fault that only the
-  second sequence of such a run catches fails the bench check.
-- Setup: the timing ECO's rounds after the first only size cells, so
-  their repairs hold once routed (run 11 had lost 0.515 ns there), and it
-  repairs to a margin of 0.05 ns (+0.054 ns at sign-off in run 22,
-  +0.047 ns in runs 16 and 17 and +0.032 ns in release 1.0).
-- Channel mouths: all seven within 60% (58 to 59%) on both revisions' final
-  databases (runs 16, 17 and 22). Each channel has its own scan-enable buffer and the
-  ties of its macros inside, each signal enters a channel once except the
-  clock (2 to 4 tree nets a channel) and two data bits, and the timing
-  ECO's new cells join the channel that they serve.
-- The sign-off of both revisions (SIGNOFF PASS, run 28, and before it runs
-  22, 16 and 17) and their own checks.
-- Antenna margin: every gate that stays within 10% of the kit's ratio
-  after `repair_antennas -ratio_margin 10` gets a diode of its own and its
-  net is routed again (`flow/antenna_margin.tcl`, commit e3ab6c8). Run
-  28's final databases have no gate within 10% (own check), and the
-  stricter probe deck marks nothing in run 28's base GDS, where it had
-  marked 3 gates at 200.44 to 200.53 against 200 in run 27's.
-- The ECO revision's setup: the ECO layout resizes the cells of its paths
-  under 0.05 ns on its extracted wires (run 27's ECO revision missed
-  setup by 0.0069 ns; run 28's has +0.0660 ns).
-- Clock power: the buffers under each clock gate copy are sized to their
-  load, which took functional power from 272.8 to 206.2 mW (clock tree
-  from 130.9 to 64.6 mW) and cell area from 1.578 to 1.449 mm2 (run record
-  "Clock gate branches: buffers sized to their load", run 22).
-- The ECO revision's layout: 43 cells added, 2 moved and 4 resized in run
-  28 (41 added, 0 moved in runs 16, 17 and 22), frozen ports, pins,
-  outline and clock tree, and every layout check of its sign-off passed.
-- Hand-off views: `make views` and `make views-eco` built GDS, abstract LEF,
-  netlist, SDC per mode, and Liberty and SPEF for the slow, typical and fast
-  corners of both revisions on run 28 (release 1.3, `make views` and `make
-  -o eco views-eco` of fc6d168 beside its plain `make signoff`, `-o eco` so that the ECO RTL folder that the running sign-off read was not rewritten),
-  as they did on run 22 for release 1.2 and on runs 16 and 17 for release
-  1.1. Each
-  corner's Liberty is written in a session of its own (`cost_ready` from
-  `clk` at the smallest load, 1.33 ns in run 22's fast view against 3.11 ns
-  at slow). The hand-off GDS of each revision is its signed-off file byte
-  for byte (compared on run 28, and on runs 22, 16 and 17 before
-  it). The hand-off SDC files stand alone: `flow/handoff_sdc.tcl` replaces each
-  `at_mean_arrival` of the sign-off command's `sdc.tcl` by the reference pin
-  that it chose with all three corners loaded. On run 12's base database the
-  hand-off SDC gave the same slow-corner setup and hold slack as the
-  project's SDC, and port-path slacks within 0.0001 ns.
-- Own checks, each seen to fail on a bad input: four-state reset check,
-  held-data check, port trace replay, scan shift simulation, clock latency,
-  floorplan check, crossing-register check, ECO margin, shift power,
-  antenna ratio margin.
-- CI (`make ci`) passed on commit e3ab6c8, the flow and scripts of run
-  28, in a fresh clone with an empty HOME, in 9 minutes 7 seconds beside
-  run 28's global route; later commits change runs/signoff.csv and
-  documents. It passed on commit e58af09, the flow and scripts of run 27,
-  in a fresh clone with an empty HOME, in 11 minutes 31 seconds beside run
-  27's detailed route, and on 7a71325 in 9 minutes 45 seconds beside run
-  24's global route. Later commits change the detailed-route hook, which
-  CI does not run, and documents. It passed on commit bcd8860 in a fresh clone with an empty
-  HOME, in 8 minutes 30 seconds on an otherwise idle machine, and on commit
-  bff22ca in 8 minutes 16 seconds beside run 22's detailed route; it runs the
-  ECO configuration's design and bench checks in place of the former
-  script. It passed on commit 3964873 in a fresh clone with an empty
-  HOME on a new machine, in 21 minutes 33 seconds beside run 21's detailed
-  route, and on commit 026465b in 24 minutes 15 seconds beside run 21's
-  placement and clock tree. It passed on commit 04cfca1 (release 1.1's documents) in a fresh clone
-  with an empty HOME, in 12 minutes 20 seconds beside the detailed route of
-  another run, and before that on commit 15c04e7. It runs the flow
-  through placement, and the floorplan check passes there with nothing
-  pending: no cell outside its fence and every mouth at 57 to 58%. CI had
-  judged the global placement, where the fence script has not yet run; on
-  the merge commit 941afef it failed there, with three mouths at 60 to 70%
-  once the mouth row had left the pending list.
+  R18), hold-loop record, reference model and bank schedule model, RTL of
+  every unit, and the testbench with 12 bench runs for each revision (19
+  sequences in the ECO revision's runs). Coverage is 100% of lines and
+  98.93% of branches.
+- Global-route stage: a repair round whose incremental route overflows now
+  routes every net again and repairs once more (commit bc43039). Run 30
+  ended the stage at -0.008 ns (flow SDC) with no overflow, against
+  -0.090 ns in run 28.
+- Timing ECO: a later round that upsizes a driver reads its extracted
+  wires again (commit 3e953b0), where run 30 had first stopped with
+  EST-0104.
+- Run 30's base, apart from the electrical check: setup +0.1290 ns, hold
+  +0.0256 ns, DRC, LVS, IR, antenna, crossings, equivalence, gate-level
+  simulation, mutants and the rest of its 27 checks pass. The own checks
+  pass on its final database: floorplan (mouths 58 to 59%), clock
+  insertion delay 2.455 ns, four-state reset check, scan shift of all 8
+  chains, ECO margin 0.5976 ns, shift power 50.9 mW, antenna ratio margin
+  (no gate within 10%).
+- Earlier releases' closed items stand: one library everywhere (PDK
+  Liberty 0.1.4), channel mouths within 60%, clock power with the sized
+  clock branches, the ECO revision's layout and sizing, hand-off views of
+  release 1.3 (run 28), and the own checks, each seen to fail on a bad
+  input.
+- CI (`make ci`) passed on commit 0d08d94 in a fresh clone with an empty
+  HOME, in 10 minutes 51 seconds beside run 30's placement and global
+  route. Later commits change the global-route and timing-ECO hooks, which
+  CI does not run, and documents.
 
 Open:
 
-- Setup at slow has +0.0425 ns in the base (run 28, +0.054 ns in release
-  1.2). The timing ECO repairs to 0.05 ns and stops once setup is at
-  least half of that, so the margin is thin and would move with any
-  change near the lane carries that bind.
-- Hold at fast has +0.0562 ns (run 28, +0.066 ns in release 1.2) from
-  `cost_data[144]` to `cost_register[144]`, against the 50 ps
-  uncertainty; the PDK's Liberty reads the loads at fast about 10%
-  lighter for hold.
-- Two intermediate aims of release 1.3 were missed: setup after the
-  global-route repair was -0.090 ns against release 1.2's -0.060 ns, and
-  before the timing ECO -0.117 ns against -0.094 ns (run 28; -0.102 ns in
-  run 27). The antenna diodes of the margin add load there.
-- The timing ECO's first round leaves the upper-left queue clock-gate
-  enables at -0.607 ns (run 28; -0.423 ns in run 27), and its second
-  round closes them by sizing. The cause was not analysed.
+- Electrical check, both revisions of run 30: `clkbuf_1_0_0_reg_clk` and
+  `clkbuf_1_1_0_reg_clk`, the two branch buffers under the `reg_clk`
+  root, drive 16 leaf buffers each against the Liberty's fanout limit of
+  8. The `reg_clk` tree has 160 sinks, two more than release 1.3 (the new
+  reset synchronizer), and 32 leaves with no level between the branch
+  buffers and the leaves. The cause in the tree builder was not read. A
+  split of each branch in the clock-tree stage, or an ECO of the routed
+  database that copies each branch buffer for half its leaves, then a new
+  sign-off of both revisions, is the next step.
+- Release 1.4 has no hand-off views, no csv rows (runs/signoff.csv holds
+  release 1.3's) and no record check yet, and the stricter antenna probe
+  deck was not run on run 30's GDS.
+- Hold at fast is +0.0256 ns in run 30's base (+0.0562 ns in release 1.3),
+  against the 50 ps uncertainty; the timing ECO's own figure was
+  +0.026 ns, since it repairs hold only where an endpoint fails.
+- Setup before the timing ECO was -0.156 ns in run 30 (run 28 -0.117 ns,
+  release 1.2 -0.094 ns).
+- The timing ECO's first round left setup at -0.120 ns in run 30 (run 28
+  -0.607 ns on the upper-left queue gate enables); its second round closes
+  it. The paths of run 30's first round were not read.
 - `flow/antenna_margin.tcl` skips a net that `repair_antennas` served in
-  the same round. In run 28's detailed-route stage one net stayed over
-  the rule through rounds 3 to 5 that way (the timing ECO cleared it). A
-  fix that routes such a net again was tried on run 28's database and is
-  not committed, since it would change a layout input of the release.
-- The hold-decision margin fell from 0.4010 ns (run 27) to 0.3766 ns; it
-  keeps the required 0.3 ns.
+  the same round. Run 30's rounds left no net over the rule, but the skip
+  is still in the script.
 - One tie cell per tied pin (0.095 mm2, run record "Closure of the base
   revision by class") is unchanged.
-- The `scan_en` tree, about 1,900 buffers by the count in the job that
-  opened release 1.3 (not counted again here), is unchanged.
+- The `scan_en` tree, about 1,900 buffers by an earlier count (not
+  counted again here), is unchanged.
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
-- The lanes are placed as blocks, not as the plan's stripes. The lane
-  carries stay the worst setup paths.
+- The lanes are placed as blocks, not as the plan's stripes.
 - Three mutants in control logic survive, the same three as in the run
   record "Mutants: three survivors"; the mutants check passes with them.
 
