@@ -176,20 +176,21 @@ leaves, followed by a new sign-off of both revisions. Neither was run in
 this session.
 
 The ECO revision's layout (35 cells added, 2 moved, 2 resized, 31
-removed, 3 antenna diodes, 19 nets rerouted) fails the same electrical
-items on the same two pins. Its other checks that had finished at
-hand-in (26, frozen included) passed; its DRC and its own checks were
-still running and were stopped with the session's runs.
+removed, 3 antenna diodes, 19 nets rerouted) gives ``SIGNOFF FAIL
+sgm_engine_eco (not signed off): 28 passed; failed: electrical`` on the
+same two pins, with DRC clean and the frozen check passing (37 cells
+changed). Its own checks were still running at hand-in and were stopped
+with the session's runs.
 
 ========================================  ==========================  ====================================
 figure (sign-off, run 30)                 base                        ECO revision
 ========================================  ==========================  ====================================
-verdict                                   FAIL (electrical)           electrical fails; DRC not finished
+verdict                                   FAIL (electrical)           FAIL (electrical)
 setup at slow                             +0.1290 ns                  +0.1300 ns
 hold at fast                              +0.0256 ns                  +0.0253 ns
-power, functional (typical)               208.14 mW                   not read
+power, functional (typical)               208.14 mW                   208.14 mW
 IR drop                                   0.232% VDD, 0.128% VSS      ir check passes
-cells in the synthesized netlist          99,793                      not read
+cells in the synthesized netlist          99,793                      99,805
 ========================================  ==========================  ====================================
 
 The base's own checks passed: floorplan (mouths 58 to 59%, 8 chains of

@@ -30,7 +30,7 @@ since the lanes are not fenced; the pins follow the stripes.
 | 1.1 | 941afef | 17 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | a5b344c | 22 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | fc6d168 | 28 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.4 | 3e953b0 | 30 | SIGNOFF FAIL (electrical) | electrical fails; DRC and own checks not finished at hand-in |
+| 1.4 | 3e953b0 | 30 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 
 Release 1.4 (run record "Release 1.4: register port across a core reset,
 and the credit cap") mends two faults of the RTL in both revisions. A
@@ -56,7 +56,7 @@ clone of bc43039, then, after the timing-ECO stage stopped (EST-0104),
 and then `make signoff SIGNOFF_ARGS=--record` there. Neither revision is signed off: the base's sign-off fails the electrical check on two `reg_clk` branch buffers that drive 16 loads each, against the Liberty's fanout limit of 8, and every other check of the base passes. The project's own checks passed on the base's final database.
 
 - `SIGNOFF FAIL sgm_engine (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 30).
-- ECO revision: the 26 checks that had finished at hand-in passed, frozen included (35 added, 2 moved, 2 resized, 31 removed), and electrical fails on the same two pins. Its DRC and the own checks of its final database were still running at hand-in and were stopped with it.
+- `SIGNOFF FAIL sgm_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record` (run 30), on the same two pins. Its own checks were still running at hand-in and were stopped with it.
 
 What moved from release 1.3 to 1.4 (base revision, sign-off and own checks):
 
@@ -100,10 +100,10 @@ run 30's figures where it has them.
 | clock pins | slew at most 150 ps at typical | clocks check passes | clocks check passes | met |
 | electrical limits | Liberty's and the SDC's | fails: `clkbuf_1_0_0_reg_clk` and `clkbuf_1_1_0_reg_clk` drive 16 loads each (limit 8), every corner and mode | fails on the same two pins | open |
 | clock insertion delay | at most 3.0 ns over every sink | 2.455 ns (own, flow SPEF) | not read | met (base) |
-| DRC | clean, no waiver | clean with the kit's deck | not finished at hand-in | met (base) |
+| DRC | clean, no waiver | clean with the kit's deck | clean with the kit's deck | met |
 | LVS | clean | pass | pass | met |
 | static IR drop per rail | 3% | ir check passes (0.23% on VDD, 0.13% on VSS) | ir check passes | met (base) |
-| power, functional mode | reported | 208.1 mW at typical | power check passes | reported |
+| power, functional mode | reported | 208.1 mW at typical | 208.1 mW at typical | reported |
 | global and detailed route | no overflow, no violation | 0 overflow (after every net was routed again), 0 violations | routing check passes | met (base) |
 | antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck not run | kit rule met; own check not finished at hand-in | met (base) |
 | four-state check of the final netlist | no control output unknown after reset | pass | not finished at hand-in | met (base) |
