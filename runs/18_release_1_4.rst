@@ -179,8 +179,10 @@ The ECO revision's layout (35 cells added, 2 moved, 2 resized, 31
 removed, 3 antenna diodes, 19 nets rerouted) gives ``SIGNOFF FAIL
 sgm_engine_eco (not signed off): 28 passed; failed: electrical`` on the
 same two pins, with DRC clean and the frozen check passing (37 cells
-changed). Its own checks were still running at hand-in and were stopped
-with the session's runs.
+changed). Its floorplan check (utilization 53.79%), clock latency
+(2.455 ns), four-state and scan shift checks passed; its shift power and
+antenna ratio margin checks were still running at hand-in and were
+stopped with the session's runs.
 
 ========================================  ==========================  ====================================
 figure (sign-off, run 30)                 base                        ECO revision

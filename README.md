@@ -56,7 +56,7 @@ clone of bc43039, then, after the timing-ECO stage stopped (EST-0104),
 and then `make signoff SIGNOFF_ARGS=--record` there. Neither revision is signed off: the base's sign-off fails the electrical check on two `reg_clk` branch buffers that drive 16 loads each, against the Liberty's fanout limit of 8, and every other check of the base passes. The project's own checks passed on the base's final database.
 
 - `SIGNOFF FAIL sgm_engine (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 30).
-- `SIGNOFF FAIL sgm_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record` (run 30), on the same two pins. Its own checks were still running at hand-in and were stopped with it.
+- `SIGNOFF FAIL sgm_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record` (run 30), on the same two pins. Its floorplan, clock latency (2.455 ns), four-state and scan shift checks passed; its shift power and antenna ratio margin checks were still running at hand-in and were stopped with it.
 
 What moved from release 1.3 to 1.4 (base revision, sign-off and own checks):
 
@@ -106,13 +106,13 @@ run 30's figures where it has them.
 | power, functional mode | reported | 208.1 mW at typical | 208.1 mW at typical | reported |
 | global and detailed route | no overflow, no violation | 0 overflow (after every net was routed again), 0 violations | routing check passes | met (base) |
 | antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck not run | kit rule met; own check not finished at hand-in | met (base) |
-| four-state check of the final netlist | no control output unknown after reset | pass | not finished at hand-in | met (base) |
-| scan shift | every chain shifts | 8 chains pass | not finished at hand-in | met (base) |
+| four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
+| scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
 | hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5976 ns (`scripts/eco_margin.tcl`) | not required | met |
 | cells added or moved by the ECO | at most 250 | not applicable | 37: 35 added, 2 moved (31 removed, 2 resized) | met |
-| starting utilization | 53% plus or minus 1 | not read in run 30 | not read | not read |
+| starting utilization | 53% plus or minus 1 | 53.79% final | 53.79% final | met |
 | channel mouths | at most 60% of the tracks | 58 to 59% on all seven | not read | met (base) |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
