@@ -189,6 +189,8 @@ proc upsize_overloaded {{checks -max_capacitance}} {
     return $upsized
 }
 
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
+
 # FENCE RULES FOR NEW CELLS
 # The procedures of the fence script (flow/fences.tcl) are read from it
 # without its top-level commands, so that the ECO's new cells follow the same
@@ -359,6 +361,16 @@ proc eco_round {round hold_margin setup_margin} {
     # REPAIR
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
+
+    # The clock branches over the fanout limit are split in the first round,
+    # after the incremental route has started, so that it routes the new and
+    # changed nets (flow/clock_fanout.tcl). The extracted wires are read again
+    # so that the timer sees the new nets by their estimate; the extraction
+    # names pins that have left the old nets, which gives a warning for each
+    # (STA-1651) and no other effect.
+    if {$round == 1 && [llength [split_clock_fanout 8]]} {
+        load_routed_parasitics
+    }
 
     # The resizer judges a net it has buffered by the placement estimate, which
     # lies below the extracted load. Without a margin it left slew and

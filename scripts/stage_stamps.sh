@@ -26,7 +26,7 @@ inputs_3="flow/channels_fixed.tcl flow/global_place_pre.tcl flow/global_place_po
           flow/place_repair.tcl flow/channel_split.tcl flow/grid_check.tcl flow/fastroute.tcl"
 inputs_4="flow/cts_prepare.tcl flow/gate_clones.tcl flow/cts_repair.tcl flow/parasitics.tcl"
 inputs_5="flow/route_repair.tcl flow/route_fences.tcl flow/antenna_margin.tcl"
-inputs_6="flow/route_eco.tcl"
+inputs_6="flow/route_eco.tcl flow/clock_fanout.tcl"
 inputs_7=""
 
 # Files of each stage in the results, logs, reports and objects folders.
