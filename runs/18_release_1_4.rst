@@ -204,6 +204,113 @@ hold only where an endpoint fails and ended at +0.026 ns by its own
 count. ``--record`` rewrote the clone's runs/signoff.csv, whose rows were
 not taken into the repository, because neither revision passed.
 
-Not run for release 1.4: the hand-off views, the stricter antenna probe
+Not run on run 30: the hand-off views, the stricter antenna probe
 deck, a record check, and CI after 0d08d94 (later commits change the
 global-route and timing-ECO hooks, which CI does not run, and documents).
+
+Why the reg_clk branches drove 16 leaves
+----------------------------------------
+
+The clock-tree log of run 30 has no H-tree report for ``reg_clk``: the
+tree builder's message limit (1,000 of CTS-0027) was reached before it.
+Its tree was read from the tree stage's database (``4_1_cts.odb``)
+instead: the root ``clkbuf_0_reg_clk`` drives two ``sg13g2_buf_16``
+branch buffers, and each of them 16 leaf buffers (``clkbuf_5_*__f``, four
+registers on each leaf net). The leaves are named for level 5 of the
+H-tree, so levels 2 to 4 exist in the topology but have no buffer. The
+builder puts a buffer on a branch only every ``CTS_BUF_DISTANCE`` (250 um,
+six wire units), and the ``reg_clk`` leaf buffers stand in a strip from x = 22 to
+101 um and y = 907 to 1,406 um beside the register pins, whose branches
+below level 1 are shorter than that. The trees of ``clk`` and
+``clk_regs`` span the core, with branches of 6 to 24 units, and have a
+buffer at every level.
+
+Commit 43c5d03 splits such a branch in the first round of the timing ECO
+on the routed database (``flow/clock_fanout.tcl``). Each clock-tree
+buffer whose net has more loads than 8 gets copies of its own cell, fed
+from its own input net; its loads are sorted along the longer side of
+their bounding box and shared in runs of at most 8, the buffer keeping the
+run nearest to it and each copy placed at its run's centre. The leaves
+keep their depth, so the tree stays balanced, and the root drives four
+branch buffers. The split runs after the round's incremental global route
+has started, so that the router takes the new and changed nets. A session
+on run 30's routed database split both buffers into two of 8 leaves each,
+legalized the two copies, and left no clock net over the limit; the
+extracted wires read again after the split name leaf pins that have left
+the old nets (64 warnings STA-1651, no other effect). The fix is in the
+timing-ECO stage rather than the tree stage, so that the routed database
+of run 30 could be kept.
+
+Run 31: the release run
+-----------------------
+
+Run 31 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in run 30's
+clone and build folder, moved to 43c5d03. Among the stage inputs only
+``flow/route_eco.tcl``, ``flow/clock_fanout.tcl`` and the stamp script's
+list of them differ from 3e953b0, so stages 1 to 5 were kept by their
+stamps (the same databases as run 30's) and the timing ECO, the final
+stage, the ECO layout and both sign-offs ran again. The timing ECO::
+
+    [INFO FLW-0972] Before the ECO: 25 setup and 9 hold violations, 15 slew, 5 capacitance and 32 fanout.
+    [INFO FLW-0981] clkbuf_1_1_0_reg_clk: 16 loads shared among 2 buffers of at most 8.
+    [INFO FLW-0981] clkbuf_1_0_0_reg_clk: 16 loads shared among 2 buffers of at most 8.
+    [INFO FLW-0975] 427 cells added or resized, 0 removed.
+    [INFO FLW-0976] 837 nets to route.
+    [INFO FLW-0971] After ECO round 1 at slow: setup WNS -0.192 ns, TNS -0.892 ns, hold WNS 0.293 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 1 at fast: setup WNS 2.862 ns, TNS 0.000 ns, hold WNS 0.026 ns, TNS 0.000 ns.
+    [INFO FLW-0972] After ECO round 1: 8 setup and 0 hold violations, 1 slew, 0 capacitance and 1 fanout.
+    [INFO FLW-0971] After ECO round 2 at slow: setup WNS 0.074 ns, TNS 0.000 ns, hold WNS 0.295 ns, TNS 0.000 ns.
+    [INFO FLW-0972] After ECO round 2: 0 setup and 0 hold violations, 0 slew, 1 capacitance and 1 fanout.
+    [INFO FLW-0971] After ECO round 3 at slow: setup WNS 0.074 ns, TNS 0.000 ns, hold WNS 0.295 ns, TNS 0.000 ns.
+    [INFO FLW-0971] After ECO round 3 at fast: setup WNS 2.862 ns, TNS 0.000 ns, hold WNS 0.026 ns, TNS 0.000 ns.
+    [INFO FLW-0972] After ECO round 3: 0 setup and 0 hold violations, 0 slew, 0 capacitance and 1 fanout.
+
+The first round's failing endpoints are the same as run 30's: six bits of
+lane 3's vertical aggregator (``partial_stage3[28]`` to ``[33]``, worst
+-0.192 ns against run 30's -0.120 ns), and the scheduler's ``cost_ready``
+(-0.083 ns) and ``g_decision[0].ready`` (-0.073 ns), after the round's
+reroute of 837 nets. The second round upsized the driver of the one slew miss,
+gave three drivers on the failing paths that have no larger size a
+buffer each, sized three cells, and closed setup; the third upsized the register whose output (``u_pair[0].word[30]``
+of the vertical memory) the second round's reroute had left at 0.32 pF
+against 0.30. The one fanout that the flow still counts is
+``fanout30533`` (net30532): 8 cells and the 4 antenna diodes that the
+route put on it. The sign-off electrical check counts 8 there and passes.
+
+Sign-off of run 31
+------------------
+
+``SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record``. The electrical check passes 19 of 19
+items. The base's own checks passed on its final database: floorplan
+(pins, 8 chains of 118 to 1,672 flops, routing layers), clock insertion
+delay 2.453 ns, four-state reset check, scan shift of all 8 chains, ECO
+margin 0.5895 ns (hold decision) and 2.1230 ns (``sum_credit`` to
+``cost_ready``), shift power 50.9 mW, and the antenna ratio margin
+(``168851 gates on 81477 nets read; 0 values within 10% of their rule``).
+
+The ECO revision's layout (35 cells added, 2 moved, 2 resized, 31
+removed, 8 antenna diodes, 19 nets rerouted) gives ``SIGNOFF PASS
+sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults,
+record``, with the frozen check passing (37 cells changed, no change of
+ports, pins, pin order, outline or clock tree). Its own checks passed:
+floorplan (utilization 53.80%, mouths 58 to 59%), clock insertion delay
+2.454 ns, four-state reset check, scan shift of all 8 chains, shift power
+50.9 mW, and the antenna ratio margin (``168859 gates on 81483 nets
+read; 0 values within 10% of their rule``).
+
+========================================  ==========================  ====================================
+figure (sign-off, run 31)                 base                        ECO revision
+========================================  ==========================  ====================================
+verdict                                   PASS (28 passed)            PASS (29 passed)
+setup at slow                             +0.1300 ns                  +0.1302 ns
+hold at fast                              +0.0264 ns                  +0.0261 ns
+power, functional (typical)               208.16 mW                   208.16 mW
+IR drop                                   0.232% VDD, 0.128% VSS      0.232% VDD, 0.128% VSS
+cell area                                 1.4539 mm2                  1.4540 mm2
+cells in the synthesized netlist          99,793                      99,805
+worst fanout (electrical)                 8 of 8 (``fanout30533``)    8 of 8 (``fanout30533``)
+========================================  ==========================  ====================================
+
+``--record`` wrote these figures to runs/signoff.csv, and the clone's
+``runs/routed.png`` rule drew runs/routed.png from the base's final DEF.

@@ -57,6 +57,8 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 30     adb85a1   global route    -0.008       -0.009    +0.066      0           not run    n/a          18_release_1_4
 30     adb85a1   detailed route  -0.156       -1.649    -0.109      0           0 router   n/a          18_release_1_4
 30     adb85a1   sign-off        +0.129       0.0       +0.026      0           0          n/a          18_release_1_4
+31     adb85a1   detailed route  -0.156       -1.649    -0.109      0           0 router   n/a          18_release_1_4
+31     adb85a1   sign-off        +0.130       0.0       +0.026      0           0          53.79%       18_release_1_4
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -204,6 +206,13 @@ round), and its clone moved to 3e953b0 after the timing-ECO stage had
 stopped with EST-0104; stages 1 to 5 were kept. Its global-route row is
 the stage's last figure (flow SDC) and its detailed-route row the timing
 ECO's figure before repair (hold at fast).
+
+Run 31 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in run 30's
+clone and build folder, moved to 43c5d03 (the clock branches over the
+fanout limit split in the timing ECO). Stages 1 to 5 were kept by their
+stamps, so its detailed-route row is run 30's database; the timing ECO,
+the final stage, the ECO layout and both sign-offs ran again, and both
+revisions gave SIGNOFF PASS.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global
