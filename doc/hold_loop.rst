@@ -247,3 +247,18 @@ branches):
   -limit 0`` on the ECO's sign-off folder). The ECO revision's worst setup
   path is at +0.054 ns, and its sign-off passed (run record "Release 1.2:
   the sized clock branches in one whole run").
+
+Layout ECO and sign-off in release 1.4 (run 31, with the mended RTL of
+adb85a1):
+
+- The layout ECO on run 31's base database added 35 cells, removed 31,
+  moved 2, resized 2, added 8 antenna diodes and rerouted 19 nets, with no
+  routing or antenna violation left.
+- On the sign-off extraction at slow the base's decision flops kept
+  +0.5895 ns. In the ECO revision the ready flops keep +0.312 ns
+  (``g_decision[5].ready``; ``g_decision[0].ready`` +0.316 ns),
+  ``cost_ready`` +0.321 ns and the path from ``sum_credit[0]`` to
+  ``cost_ready`` +1.697 ns (``scripts/eco_margin.tcl -limit 0`` on the
+  ECO's sign-off folder of the record check). The ECO revision's worst
+  setup path is at +0.130 ns, and its sign-off passed (run record
+  "Release 1.4: register port across a core reset, and the credit cap").

@@ -89,11 +89,11 @@ not survive a scan shift.
 =========  ===========  ===========  ============================
 chain      clock        length       ports
 =========  ===========  ===========  ============================
-0 to 6     ``clk``      1,656-1,671  ``scan_in[k]``, ``scan_out[k]``
-7          ``reg_clk``  116          ``scan_in[7]``, ``scan_out[7]``
+0 to 6     ``clk``      1,650-1,672  ``scan_in[k]``, ``scan_out[k]``
+7          ``reg_clk``  118          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of run 28's databases (release 1.3, both
+The lengths are those of run 31's databases (release 1.4, both
 revisions). The flow
 stitches the chains by location, so they can move by a few flops between
 runs. Each chain ends on a
@@ -113,17 +113,17 @@ the 3% budget is what the block leaves.
 ======  ===============================  ===================================
 mode    power at typical                 source
 ======  ===============================  ===================================
-func    208.0 mW, of which 65.6 mW in    sign-off power with the workload
-        the clock tree                   run's activity, run 28 (both
+func    208.2 mW, of which 65.5 mW in    sign-off power with the workload
+        the clock tree                   run's activity, run 31 (both
                                          revisions)
-shift   50.9 mW, of which 13.4 mW in     ``scripts/shift_power.sh``: every
+shift   50.9 mW, of which 13.2 mW in     ``scripts/shift_power.sh``: every
         the clock tree                   chain shifting a random pattern at
-                                         25 MHz, run 28 (both revisions)
+                                         25 MHz, run 31 (both revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.20% on VDD and 0.15% on VSS (release 1.3: the plain
-sign-off of fc6d168 on run 28's databases, both revisions, sign-off ir
-with these feed points).
+The static drop is 0.23% on VDD and 0.13% on VSS (release 1.4: run 31's
+sign-off of 43c5d03, both revisions, sign-off ir with these feed
+points).
 
 Hand-off views
 ==============

@@ -314,3 +314,32 @@ worst fanout (electrical)                 8 of 8 (``fanout30533``)    8 of 8 (``
 
 ``--record`` wrote these figures to runs/signoff.csv, and the clone's
 ``runs/routed.png`` rule drew runs/routed.png from the base's final DEF.
+
+Views and the strict probe
+--------------------------
+
+``make views`` and ``make -o eco views-eco`` of 43c5d03 built both
+revisions' hand-off views on run 31's databases, one session a corner.
+Each hand-off GDS is byte-equal to its revision's final GDS. The fast
+Liberty's ``reg_rdata[0]`` rise delays run from 0.418 to 0.951 ns across
+its table, the typical's from 0.615 to 1.450 ns and the slow's from 0.966
+to 2.271 ns, so each view has its own corner's delays.
+
+The stricter probe deck (the kit's antenna deck changed so that a diode
+that joins the net only above the judged metal is not counted)
+ran on both revisions' final GDS through its 33 steps, in 21 and 19
+minutes, and marked nothing on either.
+
+Record check
+------------
+
+A plain ``make signoff`` of c0a7c82, the commit with run 31's rows in
+runs/signoff.csv, in run 31's clone and folder rebuilt no layout stage (by
+stamps) and gave ``SIGNOFF PASS sgm_engine: 29 passed`` with ``record 17
+of 17 items passed`` and ``SIGNOFF PASS sgm_engine_eco: 30 passed`` with
+``record 18 of 18 items passed``. The own checks passed again on both
+revisions. Its report gives 208.16 mW of functional power for each
+revision, 65.5 mW of it in the clock tree, and a static drop of 0.232% on
+VDD. ``scripts/eco_margin.tcl -limit 0`` on its ECO sign-off folder read
+the ECO revision's ready flops at +0.312 ns or more and ``sum_credit[0]``
+to ``cost_ready`` at +1.697 ns.

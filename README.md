@@ -12,8 +12,9 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 30 (release 1.4, commit 3e953b0; the ECO
-revision's layout differs from it in 35 added, 31 removed, 2 moved and 2 resized cells), drawn by `flow/picture.py`: the macro column
+Routed base revision of run 31 (release 1.4, commit 43c5d03; the ECO
+revision's layout differs from it in 35 added, 31 removed, 2 moved and 2
+resized cells), drawn by `flow/picture.py`: the macro column
 on the east edge with its pair channels (cells in the colour of their
 memory unit) and the minima channel, the lanes in blue, green, orange and
 purple, the scheduler in red, the register port in black on the west edge
@@ -30,7 +31,7 @@ since the lanes are not fenced; the pins follow the stripes.
 | 1.1 | 941afef | 17 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | a5b344c | 22 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | fc6d168 | 28 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.4 | 3e953b0 | 30 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
+| 1.4 | 43c5d03 | 31 | SIGNOFF PASS | SIGNOFF PASS |
 
 Release 1.4 (run record "Release 1.4: register port across a core reset,
 and the credit cap") mends two faults of the RTL in both revisions. A
@@ -45,32 +46,44 @@ cancel a beat's credit. The testbench has a test for each
 (`core_reset_handshake` and `credit_excess`) that fails on the RTL of
 release 1.3, and the port trace was frozen again. The layout was built
 again: the global-route stage now routes every net again when a repair
-round's incremental route overflows (commit bc43039), and the timing ECO
+round's incremental route overflows (commit bc43039), the timing ECO
 reads its extracted wires again after a later round upsizes a driver
-(commit 3e953b0).
+(commit 3e953b0), and its first round splits a clock-tree buffer that
+drives more than 8 loads into copies of at most 8 each (commit 43c5d03,
+`flow/clock_fanout.tcl`).
 
 Run 30 is `make gds` on 8 threads from an empty build folder in a fresh
-clone of bc43039, then, after the timing-ECO stage stopped (EST-0104),
-`make gds` again in the same clone moved to 3e953b0, which changes only
-`flow/route_eco.tcl` among the stage inputs and so kept stages 1 to 5,
-and then `make signoff SIGNOFF_ARGS=--record` there. Neither revision is signed off: the base's sign-off fails the electrical check on two `reg_clk` branch buffers that drive 16 loads each, against the Liberty's fanout limit of 8, and every other check of the base passes. The project's own checks passed on the base's final database.
+clone of bc43039, then `make gds` again in the same clone moved to
+3e953b0, and `make signoff SIGNOFF_ARGS=--record`. Both revisions failed
+the electrical check there: the two branch buffers under the `reg_clk`
+root drove 16 leaf buffers each, against the Liberty's fanout limit of 8,
+because the tree builder gave the short branches of that tree no buffers
+below level 1. Run 31 is `make signoff SIGNOFF_ARGS=--record` in run 30's
+clone and build folder moved to 43c5d03: stages 1 to 5 were kept by
+their stamps (run 30's databases), and the timing ECO, the final stage,
+the ECO layout and both sign-offs ran again.
 
-- `SIGNOFF FAIL sgm_engine (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 30).
-- `SIGNOFF FAIL sgm_engine_eco (not signed off): 28 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults, record` (run 30), on the same two pins. Its floorplan, clock latency (2.455 ns), four-state and scan shift checks passed; its shift power and antenna ratio margin checks were still running at hand-in and were stopped with it.
+- `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 31).
+- `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 31).
+- Record check: a plain `make signoff` of c0a7c82 (runs/signoff.csv with
+  run 31's rows) in the same folder rebuilt no stage and gave `SIGNOFF
+  PASS sgm_engine: 29 passed` (record 17 of 17) and `SIGNOFF PASS
+  sgm_engine_eco: 30 passed` (record 18 of 18), with every own check
+  passing again.
 
 What moved from release 1.3 to 1.4 (base revision, sign-off and own checks):
 
-| figure | release 1.3 (run 28) | release 1.4 (run 30) |
+| figure | release 1.3 (run 28) | release 1.4 (run 31) |
 |---|---|---|
-| setup at slow | +0.0425 ns (ECO revision +0.0660 ns) | +0.1290 ns (ECO revision +0.1300 ns) |
-| hold at fast | +0.0562 ns (ECO revision +0.0560 ns) | +0.0256 ns (ECO revision +0.0253 ns) |
+| setup at slow | +0.0425 ns (ECO revision +0.0660 ns) | +0.1300 ns (ECO revision +0.1302 ns) |
+| hold at fast | +0.0562 ns (ECO revision +0.0560 ns) | +0.0264 ns (ECO revision +0.0261 ns) |
 | setup after the global-route stage (flow SDC) | -0.090 ns | -0.008 ns |
 | setup before the timing ECO (flow SDC) | -0.117 ns | -0.156 ns |
-| power, functional (typical) | 208.0 mW | 208.1 mW |
+| power, functional (typical) | 208.0 mW | 208.2 mW |
 | cell area | 1.452 mm2 | 1.454 mm2 |
 | cells in the synthesized netlist | 99,934 | 99,793 |
-| clock insertion delay (own, slow) | 2.561 ns | 2.455 ns |
-| hold-decision margin (own) | 0.3766 ns | 0.5976 ns |
+| clock insertion delay (own, slow) | 2.561 ns | 2.453 ns |
+| hold-decision margin (own) | 0.3766 ns | 0.5895 ns |
 | cells added or moved by the ECO | 45 (43 added, 2 moved; 4 resized) | 37 (35 added, 2 moved; 31 removed, 2 resized) |
 
 Release 1.3 (run 28, commit fc6d168) is the RTL before the two mends on
@@ -87,49 +100,41 @@ record "Setup closure and release 1.0"), with five channel mouths over
 
 ## Targets and results
 
-The base of run 30 fails one sign-off check (electrical: fanout of two
-`reg_clk` branch buffers), so release 1.4 is not signed off and release
-1.3 (run 28) stays the signed-off state of the layout. The table gives
-run 30's figures where it has them.
-
-| target | required | base (run 30) | ECO revision (run 30) | state |
+| target | required | base (run 31) | ECO revision (run 31) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.1290 ns | +0.1300 ns | met |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0256 ns at fast | +0.0253 ns at fast | met |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.1300 ns | +0.1302 ns | met |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0264 ns at fast | +0.0261 ns at fast | met |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions and clocks pass | pass | met |
 | clock pins | slew at most 150 ps at typical | clocks check passes | clocks check passes | met |
-| electrical limits | Liberty's and the SDC's | fails: `clkbuf_1_0_0_reg_clk` and `clkbuf_1_1_0_reg_clk` drive 16 loads each (limit 8), every corner and mode | fails on the same two pins | open |
-| clock insertion delay | at most 3.0 ns over every sink | 2.455 ns (own, flow SPEF) | not read | met (base) |
+| electrical limits | Liberty's and the SDC's | electrical check passes (19 of 19; worst fanout 8 of 8) | passes | met |
+| clock insertion delay | at most 3.0 ns over every sink | 2.453 ns (own, flow SPEF) | 2.454 ns (own) | met |
 | DRC | clean, no waiver | clean with the kit's deck | clean with the kit's deck | met |
 | LVS | clean | pass | pass | met |
-| static IR drop per rail | 3% | ir check passes (0.23% on VDD, 0.13% on VSS) | ir check passes | met (base) |
-| power, functional mode | reported | 208.1 mW at typical | 208.1 mW at typical | reported |
-| global and detailed route | no overflow, no violation | 0 overflow (after every net was routed again), 0 violations | routing check passes | met (base) |
-| antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck not run | kit rule met; own check not finished at hand-in | met (base) |
+| static IR drop per rail | 3% | 0.232% on VDD, 0.128% on VSS | 0.232% on VDD, 0.128% on VSS | met |
+| power, functional mode | reported | 208.2 mW at typical | 208.2 mW at typical | reported |
+| global and detailed route | no overflow, no violation | 0 overflow (after every net was routed again), 0 violations | routing check passes | met |
+| antenna ratios | the kit's rule; no gate within 10% (own check) | kit rule met; 0 values within 10%; stricter probe deck: no marker | kit rule met; 0 values within 10%; stricter probe deck: no marker | met |
 | four-state check of the final netlist | no control output unknown after reset | pass | pass | met |
 | scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
-| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5976 ns (`scripts/eco_margin.tcl`) | not required | met |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5895 ns (`scripts/eco_margin.tcl`) | not required | met |
 | cells added or moved by the ECO | at most 250 | not applicable | 37: 35 added, 2 moved (31 removed, 2 resized) | met |
-| starting utilization | 53% plus or minus 1 | 53.79% final | 53.79% final | met |
-| channel mouths | at most 60% of the tracks | 58 to 59% on all seven | not read | met (base) |
+| starting utilization | 53% plus or minus 1 | 53.79% final | 53.80% final | met |
+| channel mouths | at most 60% of the tracks | 58 to 59% on all seven | 58 to 59% on all seven | met |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 30's sign-off of 3e953b0 and from the project's own
-checks in the same run (run record "Release 1.4: register port across a
-core reset, and the credit cap"). runs/signoff.csv still holds release
-1.3's rows, since run 30 did not pass. The bench figures and the port
-trace do not depend on the layout and are those of the RTL of adb85a1.
+Figures come from run 31's sign-off of 43c5d03 (runs/signoff.csv) and
+from the project's own checks in the same run (run record "Release 1.4:
+register port across a core reset, and the credit cap"). The bench
+figures and the port trace do not depend on the layout and are those of
+the RTL of adb85a1.
 
 ## Status
 
-Release 1.3 (run 28, commit fc6d168) is the last signed-off state of both
-revisions. Its RTL has the two faults that release 1.4 mends. The RTL,
-testbench, models and documents of release 1.4 are in main, and its
-layout (run 30) misses sign-off on one check of each revision. There is
-no pending list.
+Release 1.4 (run 31, commit 43c5d03) is the signed-off state of both
+revisions. There is no pending list.
 
 Closed:
 
@@ -157,54 +162,60 @@ Closed:
   every unit, and the testbench with 12 bench runs for each revision (19
   sequences in the ECO revision's runs). Coverage is 100% of lines and
   98.93% of branches.
+- `reg_clk` branch fanout: run 30's two branch buffers with 16 leaves
+  each are split in the timing ECO into four with 8 each (commit
+  43c5d03); run 31's electrical check passes in every corner and mode of
+  both revisions.
 - Global-route stage: a repair round whose incremental route overflows now
-  routes every net again and repairs once more (commit bc43039). Run 30
-  ended the stage at -0.008 ns (flow SDC) with no overflow, against
+  routes every net again and repairs once more (commit bc43039). Runs 30
+  and 31 ended the stage at -0.008 ns (flow SDC) with no overflow, against
   -0.090 ns in run 28.
 - Timing ECO: a later round that upsizes a driver reads its extracted
   wires again (commit 3e953b0), where run 30 had first stopped with
   EST-0104.
-- Run 30's base, apart from the electrical check: setup +0.1290 ns, hold
-  +0.0256 ns, DRC, LVS, IR, antenna, crossings, equivalence, gate-level
-  simulation, mutants and the rest of its 27 checks pass. The own checks
-  pass on its final database: floorplan (mouths 58 to 59%), clock
-  insertion delay 2.455 ns, four-state reset check, scan shift of all 8
-  chains, ECO margin 0.5976 ns, shift power 50.9 mW, antenna ratio margin
-  (no gate within 10%).
+- Run 31's own checks on both final databases: floorplan (utilization
+  53.79% and 53.80%, mouths 58 to 59% in both), clock insertion delay
+  2.453 and 2.454 ns, four-state reset check, scan shift of all 8 chains,
+  shift power 50.9 mW in each, antenna ratio margin (no gate within 10%),
+  and the base's ECO margin of 0.5895 ns. The stricter antenna probe deck
+  marked nothing on either revision's GDS (33 steps each).
+- Hand-off views of release 1.4: `make views` and `make -o eco views-eco`
+  of 43c5d03 on run 31's databases wrote each revision's GDS, abstract
+  LEF, netlist, Liberty and SPEF for slow, typical and fast (one session a
+  corner) and the SDC of both modes. Each hand-off GDS is byte-equal to its
+  revision's final GDS, and the fast Liberty's `reg_rdata[0]` delays
+  (0.418 to 0.951 ns) are the fast corner's, not the slow one's (0.966 to
+  2.271 ns).
 - Earlier releases' closed items stand: one library everywhere (PDK
   Liberty 0.1.4), channel mouths within 60%, clock power with the sized
-  clock branches, the ECO revision's layout and sizing, hand-off views of
-  release 1.3 (run 28), and the own checks, each seen to fail on a bad
-  input.
-- CI (`make ci`) passed on commit 0d08d94 in a fresh clone with an empty
-  HOME, in 10 minutes 51 seconds beside run 30's placement and global
-  route. Later commits change the global-route and timing-ECO hooks, which
-  CI does not run, and documents.
+  clock branches, the ECO revision's layout and sizing, and the own
+  checks, each seen to fail on a bad input.
+- CI (`make ci`) passed on commit 43c5d03 in a fresh clone with an empty
+  HOME, in 13 minutes 37 seconds beside run 31's timing ECO. Later commits
+  change runs/signoff.csv, documents and run records only; CI was not run
+  on them.
 
 Open:
 
-- Electrical check, both revisions of run 30: `clkbuf_1_0_0_reg_clk` and
-  `clkbuf_1_1_0_reg_clk`, the two branch buffers under the `reg_clk`
-  root, drive 16 leaf buffers each against the Liberty's fanout limit of
-  8. The `reg_clk` tree has 160 sinks, two more than release 1.3 (the new
-  reset synchronizer), and 32 leaves with no level between the branch
-  buffers and the leaves. The cause in the tree builder was not read. A
-  split of each branch in the clock-tree stage, or an ECO of the routed
-  database that copies each branch buffer for half its leaves, then a new
-  sign-off of both revisions, is the next step.
-- Release 1.4 has no hand-off views, no csv rows (runs/signoff.csv holds
-  release 1.3's) and no record check yet, and the stricter antenna probe
-  deck was not run on run 30's GDS.
-- Hold at fast is +0.0256 ns in run 30's base (+0.0562 ns in release 1.3),
-  against the 50 ps uncertainty; the timing ECO's own figure was
-  +0.026 ns, since it repairs hold only where an endpoint fails.
-- Setup before the timing ECO was -0.156 ns in run 30 (run 28 -0.117 ns,
-  release 1.2 -0.094 ns).
-- The timing ECO's first round left setup at -0.120 ns in run 30 (run 28
-  -0.607 ns on the upper-left queue gate enables); its second round closes
-  it. The paths of run 30's first round were not read.
+- Hold at fast is +0.0264 ns in run 31's base (+0.0562 ns in release
+  1.3), against the 50 ps uncertainty; the timing ECO's own figure was
+  +0.026 ns at an SRAM data input (`A_DIN[59]` of the upper-left memory).
+  Its hold repair, with a margin of 0.1 ns, runs only once an endpoint
+  fails; in run 31 its first round ran it (9 endpoints failed before the
+  ECO, 14 hold buffers inserted) and left that input at +0.026 ns. Why
+  the repair stopped short of its margin there was not read.
+- Setup before the timing ECO was -0.156 ns in runs 30 and 31 (run 28
+  -0.117 ns, release 1.2 -0.094 ns).
+- The timing ECO's first round left setup at -0.192 ns in run 31, on six
+  bits of lane 3's vertical aggregator and two scheduler ready flops,
+  after its reroute of 837 nets; the second round closes it.
+- The tree stage still builds the `reg_clk` tree with 16 leaves under
+  each branch buffer; the split is made only on the routed database.
+  The flow's own fanout count includes antenna diodes, so it still
+  reports one fanout miss (`fanout30533`, 8 cells and 4 diodes), which
+  the electrical check counts as 8 of 8.
 - `flow/antenna_margin.tcl` skips a net that `repair_antennas` served in
-  the same round. Run 30's rounds left no net over the rule, but the skip
+  the same round. Run 31's rounds left no net over the rule, but the skip
   is still in the script.
 - One tie cell per tied pin (0.095 mm2, run record "Closure of the base
   revision by class") is unchanged.
