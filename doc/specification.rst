@@ -218,11 +218,11 @@ queue then fills again behind the reads at the same distance, so the clash
 returns every 10 advances until the last lane's writes have wrapped as well.
 
 Bank holds therefore occur only in strips whose width is not a multiple of 4,
-from two beats before the start of each band after the first to about 32
-beats into that band. Each band after the first costs up to 40 cycles, which
-gives 0.963 pixels per cycle at W = 254 and R = 64. A tall strip whose width
-is not a multiple of 4 runs below 0.94 pixels per cycle when it is narrower
-than about 157 columns.
+while the next beat to be taken at the input lies between three beats before
+the start of a band after the first and about 32 beats into that band. Each
+band after the first costs up to 40 cycles, which gives 0.963 pixels per cycle
+at W = 254 and R = 64. A tall strip whose width is not a multiple of 4 runs
+below 0.94 pixels per cycle when it is narrower than about 157 columns.
 
 Hold decision
 =============

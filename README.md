@@ -152,8 +152,11 @@ Closed:
 - Port trace frozen again from adb85a1, with its reason in the hold-loop
   record. The credit change alone matches the earlier trace in all
   20,000 cycles.
-- Documents: the bank-hold cost (up to 40 cycles for each band after the
-  first, 0.963 pixels per cycle at W = 254 and R = 64), the open points of
+- Documents: the bank-hold window, given by the next beat to be taken at
+  the input (from three beats before the start of a band after the first
+  to about 32 beats into it), the bank-hold cost (up to 40 cycles for
+  each band after the first, 0.963 pixels per cycle at W = 254 and
+  R = 64), the open points of
   the register handshake, and the core-reset and credit rules of the
   mended RTL (specification, interface, hold-loop record, integration
   notes).
