@@ -6,7 +6,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The fill step clears HOLD_SLACK_MARGIN from the environment, so the
-# flow's hold margin of 0.1 ns is repeated here.
+# flow's hold margin of 0.1 ns is repeated here. Hold is repaired to the
+# margin in a round that starts with any hold slack under half of it. Run 31
+# repaired hold only when an endpoint failed: round 1 upsized the flop that
+# drives an upper-left SRAM data input (sg13g2_sdfrbpq_1 to _2, Q at fast
+# 0.476 to 0.280 ns), its reroute lightened the net, and the input was left
+# at +0.026 ns, which no later round repaired.
 set hold_margin 0.1
 
 # Setup is repaired to a margin. Repaired to zero in run 15, the worst path
@@ -51,6 +56,19 @@ proc load_routed_parasitics {} {
         read_spef -corner $corner $::routed_spef.$corner
         file delete $::routed_spef.$corner
     }
+}
+
+# WORST HOLD SLACK
+# The least hold slack of the slow and fast corners, in ns.
+proc worst_hold_slack {} {
+    set worst {}
+    foreach corner {slow fast} {
+        set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+        if {$worst eq {} || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 # The violation counters crash (CheckFanouts) unless report_check_types has
@@ -406,10 +424,10 @@ proc eco_round {round hold_margin setup_margin} {
     # On a routed database the moves that rebuild a buffer tree from the global
     # routes can stop with RSZ-0074, so setup is repaired by sizing, pin swaps,
     # and in the first round cloning and load splits. Hold is repaired to the
-    # margin once any endpoint fails.
+    # margin once any hold slack is under half of it.
     buffer_weak_drivers $round
     repair_timing -setup -setup_margin $setup_margin -sequence $sequence -repair_tns 100 -verbose
-    if {[sta::endpoint_violation_count min]} {
+    if {[worst_hold_slack] < $hold_margin / 2} {
         repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -verbose
     }
 
@@ -580,11 +598,12 @@ source $::env(FLOW_SCRIPTS)/fences_lift.tcl
 # extracted wires. Each round repairs before it reroutes. In run 11 the
 # reroute of round 2 took 0.5 ns from gate enables that its repair_design had
 # buffered by the estimate, so later rounds only size cells, and a setup miss
-# left by a reroute gets a round too.
+# left by a reroute gets a round too, as does a hold slack under half the
+# hold margin.
 set changed 0
 foreach round {1 2 3} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-    if {$round > 1 && $setup_slack >= $setup_margin / 2 && ![sta::endpoint_violation_count min]
+    if {$round > 1 && $setup_slack >= $setup_margin / 2 && [worst_hold_slack] >= $hold_margin / 2
             && ![sta::max_slew_violation_count] && ![sta::max_capacitance_violation_count]} {
         break
     }
