@@ -59,6 +59,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 30     adb85a1   sign-off        +0.129       0.0       +0.026      0           0          n/a          18_release_1_4
 31     adb85a1   detailed route  -0.156       -1.649    -0.109      0           0 router   n/a          18_release_1_4
 31     adb85a1   sign-off        +0.130       0.0       +0.026      0           0          53.79%       18_release_1_4
+32     adb85a1   sign-off        +0.130       0.0       +0.048      0           0          53.80%       19_release_1_5
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -212,6 +213,13 @@ clone and build folder, moved to 43c5d03 (the clock branches over the
 fanout limit split in the timing ECO). Stages 1 to 5 were kept by their
 stamps, so its detailed-route row is run 30's database; the timing ECO,
 the final stage, the ECO layout and both sign-offs ran again, and both
+revisions gave SIGNOFF PASS.
+
+Run 32 is ``make signoff SIGNOFF_ARGS=--record`` on 8 threads in a fresh
+clone of a238139 (hold repaired in every timing-ECO round that starts with
+a hold slack under 0.05 ns) with a copy of run 31's build folder. Stages 1
+to 5 were kept by their stamps (run 30's databases); the timing ECO, the
+final stage, the ECO layout and both sign-offs ran again, and both
 revisions gave SIGNOFF PASS.
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
