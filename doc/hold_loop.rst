@@ -262,3 +262,19 @@ adb85a1):
   ECO's sign-off folder of the record check). The ECO revision's worst
   setup path is at +0.130 ns, and its sign-off passed (run record
   "Release 1.4: register port across a core reset, and the credit cap").
+
+Layout ECO and sign-off in release 1.5 (run 32, the RTL of adb85a1, with
+hold repaired in every timing-ECO round that starts under half its
+margin):
+
+- The layout ECO on run 32's base database added 35 cells, removed 31,
+  moved 2, resized 2, added 3 antenna diodes and rerouted 19 nets, with no
+  routing or antenna violation left.
+- On the sign-off extraction at slow the base's decision flops kept
+  +0.5900 ns. In the ECO revision the ready flops keep +0.312 ns
+  (``g_decision[5].ready``; ``g_decision[0].ready`` +0.316 ns),
+  ``cost_ready`` +0.322 ns and the path from ``sum_credit[0]`` to
+  ``cost_ready`` +1.696 ns (``scripts/eco_margin.tcl -limit 0`` on the
+  ECO's sign-off folder of run 32). The ECO revision's worst setup path is
+  at +0.130 ns, and its sign-off passed (run record "Release 1.5: hold
+  repaired to its margin in every timing-ECO round").

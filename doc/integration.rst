@@ -93,7 +93,7 @@ chain      clock        length       ports
 7          ``reg_clk``  118          ``scan_in[7]``, ``scan_out[7]``
 =========  ===========  ===========  ============================
 
-The lengths are those of run 31's databases (release 1.4, both
+The lengths are those of run 32's databases (release 1.5, both
 revisions). The flow
 stitches the chains by location, so they can move by a few flops between
 runs. Each chain ends on a
@@ -114,15 +114,15 @@ the 3% budget is what the block leaves.
 mode    power at typical                 source
 ======  ===============================  ===================================
 func    208.2 mW, of which 65.5 mW in    sign-off power with the workload
-        the clock tree                   run's activity, run 31 (both
+        the clock tree                   run's activity, run 32 (both
                                          revisions)
-shift   50.9 mW, of which 13.2 mW in     ``scripts/shift_power.sh``: every
+shift   51.0 mW, of which 13.2 mW in     ``scripts/shift_power.sh``: every
         the clock tree                   chain shifting a random pattern at
-                                         25 MHz, run 31 (both revisions)
+                                         25 MHz, run 32 (both revisions)
 ======  ===============================  ===================================
 
-The static drop is 0.23% on VDD and 0.13% on VSS (release 1.4: run 31's
-sign-off of 43c5d03, both revisions, sign-off ir with these feed
+The static drop is 0.23% on VDD and 0.13% on VSS (release 1.5: run 32's
+sign-off of a238139, both revisions, sign-off ir with these feed
 points).
 
 Hand-off views

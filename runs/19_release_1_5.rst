@@ -102,3 +102,17 @@ gains 0.021 ns of hold at fast, for 21 hold buffers (0.0004 mm2 of cells
 and 0.03 mW). ``--record`` wrote these figures to runs/signoff.csv, and the
 clone's ``runs/routed.png`` rule drew runs/routed.png from the base's final
 DEF.
+
+Views and the strict probe
+--------------------------
+
+``make views`` and ``make -o eco views-eco`` of 6b5f668 built both
+revisions' hand-off views on run 32's databases, one session a corner. Each
+hand-off GDS is byte-equal to its revision's final GDS. The cell-rise and
+cell-fall tables of ``reg_rdata[0]`` span 0.415 to 0.951 ns in the base's
+fast Liberty, 0.609 to 1.450 ns in the typical one and 0.957 to 2.271 ns in
+the slow one (ECO revision: 0.415 to 0.951 ns fast, 0.957 to 2.271 ns slow).
+
+The stricter antenna probe deck, which judges every gate as if it had no
+diode, ran on both revisions' final GDS through its 33 steps, about 15
+minutes each, and marked nothing on either.

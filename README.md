@@ -12,7 +12,7 @@ return and a pause.
 
 ![routed layout](runs/routed.png)
 
-Routed base revision of run 31 (release 1.4, commit 43c5d03; the ECO
+Routed base revision of run 32 (release 1.5, commit a238139; the ECO
 revision's layout differs from it in 35 added, 31 removed, 2 moved and 2
 resized cells), drawn by `flow/picture.py`: the macro column
 on the east edge with its pair channels (cells in the colour of their
@@ -32,6 +32,34 @@ since the lanes are not fenced; the pins follow the stripes.
 | 1.2 | a5b344c | 22 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | fc6d168 | 28 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.4 | 43c5d03 | 31 | SIGNOFF PASS | SIGNOFF PASS |
+| 1.5 | a238139 | 32 | SIGNOFF PASS | SIGNOFF PASS |
+
+Release 1.5 (run record "Release 1.5: hold repaired to its margin in every
+timing-ECO round") is the RTL of release 1.4 and its layout up to the
+detailed route. Run 31's least hold slack at fast, +0.026 ns at an SRAM
+data input, came from the timing ECO's first round, which upsized the
+input's driving flop and lightened its net on the reroute; later rounds
+repaired hold only where an endpoint failed. A timing-ECO round now
+repairs hold to the 0.1 ns margin while any hold slack is under 0.05 ns
+(commit a238139). Run 32 is `make signoff SIGNOFF_ARGS=--record` on 8
+threads in a fresh clone of a238139 with a copy of run 31's build folder:
+stages 1 to 5 were kept by their stamps, and the timing ECO, the final
+stage, the ECO layout and both sign-offs ran again.
+
+- `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 32).
+- `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 32).
+- Record check: a plain `make signoff` of 6b5f668 (runs/signoff.csv with
+  run 32's rows) in the same folder was started and has no result yet.
+
+| figure (base revision) | release 1.4 (run 31) | release 1.5 (run 32) |
+|---|---|---|
+| setup at slow | +0.1300 ns (ECO revision +0.1302 ns) | +0.1299 ns (ECO revision +0.1301 ns) |
+| hold at fast | +0.0264 ns (ECO revision +0.0261 ns) | +0.0477 ns (ECO revision +0.0480 ns) |
+| hold buffers inserted by the timing ECO | 14 | 35 (14 in round 1, 21 in round 2) |
+| power, functional (typical) | 208.16 mW | 208.18 mW |
+| cell area | 1.4539 mm2 | 1.4544 mm2 |
+| clock insertion delay (own, slow) | 2.453 ns | 2.455 ns |
+| hold-decision margin (own) | 0.5895 ns | 0.5900 ns |
 
 Release 1.4 (run record "Release 1.4: register port across a core reset,
 and the credit cap") mends two faults of the RTL in both revisions. A
@@ -100,14 +128,14 @@ record "Setup closure and release 1.0"), with five channel mouths over
 
 ## Targets and results
 
-| target | required | base (run 31) | ECO revision (run 31) | state |
+| target | required | base (run 32) | ECO revision (run 32) | state |
 |---|---|---|---|---|
-| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.1300 ns | +0.1302 ns | met |
-| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0264 ns at fast | +0.0261 ns at fast | met |
+| core clock at slow, 1.08 V, 125 C, 5% OCV | 7.5 ns, setup slack >= 0 | +0.1299 ns | +0.1301 ns | met |
+| hold at every corner | 50 ps uncertainty, slack >= 0 | +0.0477 ns at fast | +0.0480 ns at fast | met |
 | port budgets (cost 3.0, sums 3.4, credit 3.0, register 9.0 ns) | from the mean clock arrival | sdc, constrained, exceptions and clocks pass | pass | met |
 | clock pins | slew at most 150 ps at typical | clocks check passes | clocks check passes | met |
 | electrical limits | Liberty's and the SDC's | electrical check passes (19 of 19; worst fanout 8 of 8) | passes | met |
-| clock insertion delay | at most 3.0 ns over every sink | 2.453 ns (own, flow SPEF) | 2.454 ns (own) | met |
+| clock insertion delay | at most 3.0 ns over every sink | 2.455 ns (own, flow SPEF) | 2.453 ns (own) | met |
 | DRC | clean, no waiver | clean with the kit's deck | clean with the kit's deck | met |
 | LVS | clean | pass | pass | met |
 | static IR drop per rail | 3% | 0.232% on VDD, 0.128% on VSS | 0.232% on VDD, 0.128% on VSS | met |
@@ -118,25 +146,35 @@ record "Setup closure and release 1.0"), with five channel mouths over
 | scan shift | every chain shifts | 8 chains pass | 8 chains pass | met |
 | sustained throughput | at least 0.94 pixel per cycle | 0.9907 | 0.9907 | met |
 | latency without stalls | at most 9 cycles | 7 | 7 | met |
-| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5895 ns (`scripts/eco_margin.tcl`) | not required | met |
+| hold-decision margin for the ECO | at least 0.3 ns in the base | 0.5900 ns (`scripts/eco_margin.tcl`) | not required | met |
 | cells added or moved by the ECO | at most 250 | not applicable | 37: 35 added, 2 moved (31 removed, 2 resized) | met |
-| starting utilization | 53% plus or minus 1 | 53.79% final | 53.80% final | met |
+| starting utilization | 53% plus or minus 1 | 53.80% final | 53.80% final | met |
 | channel mouths | at most 60% of the tracks | 58 to 59% on all seven | 58 to 59% on all seven | met |
 | outline | at most 4,572,600 um2 | 4,572,571 um2 (2,286.72 by 1,999.62 um) | same | met |
 | port trace against the frozen revision | matches | 20,000 cycles match | matches with both new pins low | met |
 
-Figures come from run 31's sign-off of 43c5d03 (runs/signoff.csv) and
-from the project's own checks in the same run (run record "Release 1.4:
-register port across a core reset, and the credit cap"). The bench
+Figures come from run 32's sign-off of a238139 (runs/signoff.csv, rows
+committed in 6b5f668) and from the project's own checks in the same run
+(run record "Release 1.5: hold repaired to its margin in every timing-ECO
+round"). The bench
 figures and the port trace do not depend on the layout and are those of
 the RTL of adb85a1.
 
 ## Status
 
-Release 1.4 (run 31, commit 43c5d03) is the signed-off state of both
+Release 1.5 (run 32, commit a238139) is the signed-off state of both
 revisions. There is no pending list.
 
 Closed:
+
+- Hold at fast: a timing-ECO round repairs hold to the 0.1 ns margin
+  while any hold slack is under 0.05 ns (commit a238139). Run 32's second
+  round inserted 21 hold buffers, and sign-off hold at fast rose from
+  +0.0264 ns (run 31) to +0.0477 ns with setup unchanged (+0.1299 ns).
+  The cause of run 31's figure was read on its databases: the first round
+  had upsized the flop driving `A_DIN[59]` of an upper-left memory
+  (`sg13g2_sdfrbpq_1` to `_2`), which took the path from +0.321 to
+  +0.026 ns, and no later round repaired it.
 
 - Register port across a core reset: a commit or stall-count access that
   the port had not acknowledged when the core reset began waits and is
@@ -167,8 +205,8 @@ Closed:
   98.93% of branches.
 - `reg_clk` branch fanout: run 30's two branch buffers with 16 leaves
   each are split in the timing ECO into four with 8 each (commit
-  43c5d03); run 31's electrical check passes in every corner and mode of
-  both revisions.
+  43c5d03); the electrical check of runs 31 and 32 passes in every corner
+  and mode of both revisions.
 - Global-route stage: a repair round whose incremental route overflows now
   routes every net again and repairs once more (commit bc43039). Runs 30
   and 31 ended the stage at -0.008 ns (flow SDC) with no overflow, against
@@ -176,40 +214,41 @@ Closed:
 - Timing ECO: a later round that upsizes a driver reads its extracted
   wires again (commit 3e953b0), where run 30 had first stopped with
   EST-0104.
-- Run 31's own checks on both final databases: floorplan (utilization
-  53.79% and 53.80%, mouths 58 to 59% in both), clock insertion delay
-  2.453 and 2.454 ns, four-state reset check, scan shift of all 8 chains,
-  shift power 50.9 mW in each, antenna ratio margin (no gate within 10%),
-  and the base's ECO margin of 0.5895 ns. The stricter antenna probe deck
-  marked nothing on either revision's GDS (33 steps each).
-- Hand-off views of release 1.4: `make views` and `make -o eco views-eco`
-  of 43c5d03 on run 31's databases wrote each revision's GDS, abstract
+- Run 32's own checks on both final databases: floorplan (utilization
+  53.80% in both, mouths 58 to 59%), clock insertion delay 2.455 ns
+  (base) and 2.453 ns (ECO revision), four-state reset check, scan shift
+  of all 8 chains, shift power 51.0 mW in each, antenna ratio margin (no
+  gate within 10%), and the base's ECO margin of 0.5900 ns.
+  The stricter antenna probe deck marked nothing on either revision's GDS
+  of run 32 (33 steps each).
+- Hand-off views of release 1.5: `make views` and `make -o eco views-eco`
+  of 6b5f668 on run 32's databases wrote each revision's GDS, abstract
   LEF, netlist, Liberty and SPEF for slow, typical and fast (one session a
   corner) and the SDC of both modes. Each hand-off GDS is byte-equal to its
-  revision's final GDS, and the fast Liberty's `reg_rdata[0]` delays
-  (0.418 to 0.951 ns) are the fast corner's, not the slow one's (0.966 to
-  2.271 ns).
+  revision's final GDS, and the base's fast Liberty gives `reg_rdata[0]`
+  delays of 0.415 to 0.951 ns, against 0.957 to 2.271 ns in the slow
+  one.
 - Earlier releases' closed items stand: one library everywhere (PDK
   Liberty 0.1.4), channel mouths within 60%, clock power with the sized
   clock branches, the ECO revision's layout and sizing, and the own
   checks, each seen to fail on a bad input.
-- CI (`make ci`) passed on commit 43c5d03 in a fresh clone with an empty
-  HOME, in 13 minutes 37 seconds beside run 31's timing ECO. Later commits
-  change runs/signoff.csv, documents and run records only; CI was not run
-  on them.
+- CI (`make ci`) passed on commit a37b44a in a fresh clone with an empty
+  HOME, in 12 minutes 56 seconds beside run 32's timing ECO. Later commits
+  change the timing-ECO stage (which CI does not run), runs/signoff.csv,
+  the picture, documents and run records; CI was not run on them.
 
 Open:
 
-- Hold at fast is +0.0264 ns in run 31's base (+0.0562 ns in release
-  1.3), against the 50 ps uncertainty; the timing ECO's own figure was
-  +0.026 ns at an SRAM data input (`A_DIN[59]` of the upper-left memory).
-  Its hold repair, with a margin of 0.1 ns, runs only once an endpoint
-  fails; in run 31 its first round ran it (9 endpoints failed before the
-  ECO, 14 hold buffers inserted) and left that input at +0.026 ns. Why
-  the repair stopped short of its margin there was not read.
-- Setup before the timing ECO was -0.156 ns in runs 30 and 31 (run 28
+- Hold at fast is +0.0477 ns in run 32's base (+0.0562 ns in release
+  1.3), against the 50 ps uncertainty, still under the timing ECO's
+  margin of 0.1 ns. The least slack is at `cost_register[16]`, fed from
+  the port `cost_data[16]` through its input buffer and a mux (+0.057 ns
+  by the stage's own count). Run 32's second round repaired hold and
+  reported every endpoint at 0.100 ns or more, but put no cell on this
+  path; why was not read.
+- Setup before the timing ECO was -0.156 ns in runs 30 to 32 (run 28
   -0.117 ns, release 1.2 -0.094 ns).
-- The timing ECO's first round left setup at -0.192 ns in run 31, on six
+- The timing ECO's first round left setup at -0.192 ns in runs 31 and 32, on six
   bits of lane 3's vertical aggregator and two scheduler ready flops,
   after its reroute of 837 nets; the second round closes it.
 - The tree stage still builds the `reg_clk` tree with 16 leaves under
@@ -218,7 +257,7 @@ Open:
   reports one fanout miss (`fanout30533`, 8 cells and 4 diodes), which
   the electrical check counts as 8 of 8.
 - `flow/antenna_margin.tcl` skips a net that `repair_antennas` served in
-  the same round. Run 31's rounds left no net over the rule, but the skip
+  the same round. Runs 31 and 32 left no net over the rule, but the skip
   is still in the script.
 - One tie cell per tied pin (0.095 mm2, run record "Closure of the base
   revision by class") is unchanged.
