@@ -64,7 +64,11 @@ from the port ``cost_data[16]``): +0.057 ns by the stage's count and
 +0.0567 ns with the stage's wires, so it was under the margin when round 2
 began. The round's hold repair reports every endpoint at 0.100 ns or more
 when it ends, yet the path (port, input buffer, ``sg13g2_mux2_1``, flop)
-has no new cell. Why the repair left this port path was not read.
+has no new cell. In a session on run 32's final database with its
+extracted wires, the flop's data input has +3.248 ns of setup slack at slow
+through ``cost_data[16]`` and +1.798 ns through ``cost_valid``, so setup
+room did not hold the repair back. Why the repair left this port path was
+not read further.
 
 Sign-off of run 32
 ------------------

@@ -245,7 +245,8 @@ Open:
   the port `cost_data[16]` through its input buffer and a mux (+0.057 ns
   by the stage's own count). Run 32's second round repaired hold and
   reported every endpoint at 0.100 ns or more, but put no cell on this
-  path; why was not read.
+  path, whose setup slack at slow is +1.798 ns or more; why was not
+  read.
 - Setup before the timing ECO was -0.156 ns in runs 30 to 32 (run 28
   -0.117 ns, release 1.2 -0.094 ns).
 - The timing ECO's first round left setup at -0.192 ns in runs 31 and 32, on six
