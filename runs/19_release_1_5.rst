@@ -120,3 +120,15 @@ the slow one (ECO revision: 0.415 to 0.951 ns fast, 0.957 to 2.271 ns slow).
 The stricter antenna probe deck, which judges every gate as if it had no
 diode, ran on both revisions' final GDS through its 33 steps, about 15
 minutes each, and marked nothing on either.
+
+Record check
+------------
+
+A plain ``make signoff`` of 6b5f668, whose runs/signoff.csv holds run 32's
+rows, in run 32's clone and folder rebuilt no layout stage (by stamps) and
+gave ``SIGNOFF PASS sgm_engine: 29 passed`` with ``record`` passing 17 of
+17 items and ``SIGNOFF PASS sgm_engine_eco: 30 passed`` with ``record``
+passing 18 of 18. The own checks passed again on both revisions (floorplan,
+clock insertion delay 2.455 and 2.453 ns, four-state reset check, scan
+shift, the base's ECO margin 0.5900 ns, shift power 51.0 mW, antenna ratio
+margin).

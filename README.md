@@ -49,7 +49,10 @@ stage, the ECO layout and both sign-offs ran again.
 - `SIGNOFF PASS sgm_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 32).
 - `SIGNOFF PASS sgm_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record` (run 32).
 - Record check: a plain `make signoff` of 6b5f668 (runs/signoff.csv with
-  run 32's rows) in the same folder was started and has no result yet.
+  run 32's rows) in the same folder rebuilt no stage and gave `SIGNOFF
+  PASS sgm_engine: 29 passed` (record 17 of 17) and `SIGNOFF PASS
+  sgm_engine_eco: 30 passed` (record 18 of 18), with every own check
+  passing again.
 
 | figure (base revision) | release 1.4 (run 31) | release 1.5 (run 32) |
 |---|---|---|
