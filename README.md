@@ -235,10 +235,10 @@ Closed:
   Liberty 0.1.4), channel mouths within 60%, clock power with the sized
   clock branches, the ECO revision's layout and sizing, and the own
   checks, each seen to fail on a bad input.
-- CI (`make ci`) passed on commit a37b44a in a fresh clone with an empty
-  HOME, in 12 minutes 56 seconds beside run 32's timing ECO. Later commits
-  change the timing-ECO stage (which CI does not run), runs/signoff.csv,
-  the picture, documents and run records; CI was not run on them.
+- CI (`make ci`) passed on commit bc4a789 in a fresh clone with an empty
+  HOME, in 12 minutes 47 seconds on an otherwise idle machine (and on
+  a37b44a in 12 minutes 56 seconds beside run 32's timing ECO). Later
+  commits change this README only.
 
 Open:
 
