@@ -204,8 +204,10 @@ ci:
 	scripts/crossing_registers.sh
 	scripts/held_data.sh
 	scripts/port_trace.sh --check
+	scripts/case_bench.sh
 	$(MAKE) --no-print-directory eco-rtl
 	signoff run signoff/sgm_engine_eco.toml --only design,bench -j 8 --out build/signoff/function_eco
+	CASE_BUILD=$(CURDIR)/build/case_bench_eco scripts/case_bench.sh $(ECO_BUILD)/rtl
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory signoff-early CHECK_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb

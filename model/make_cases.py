@@ -46,6 +46,35 @@ def ridge(generator, width, rows):
     return [[[0 if d == centre else 31 for d in range(32)] for _ in range(width)] for _ in range(rows)]
 
 
+def ceiling(generator, width, rows):
+    """Path values held at the ceiling C + P2, then pixels whose least u(d) is above 0.
+
+    Eight ridge rows (one zero-cost disparity, 31 elsewhere) drive the path
+    values away from the ridge to C + P2, which is 255 at P2 = 224, so that in
+    later rows u(d) there lies between 256 and 286. Each later row takes, pixel
+    by pixel, a ridge, one cost of 1 to 31 at every disparity, or random costs
+    of 1 to 31. In the last two, the pixel's least u(d) is at least 1 and lies
+    above the low eight bits of those u(d), so a minimum M that loses the
+    ninth bit of any u(d) is too small, and the next pixel on the path shows
+    it in its L(d) and sum.
+    """
+    centre = generator.randrange(32)
+    ridge_costs = [0 if d == centre else 31 for d in range(32)]
+    costs = []
+    for row in range(rows):
+        line = []
+        for _ in range(width):
+            kind = "ridge" if row < 8 else generator.choice(("ridge", "flat", "random"))
+            if kind == "ridge":
+                line.append(list(ridge_costs))
+            elif kind == "flat":
+                line.append([generator.randrange(1, 32)] * 32)
+            else:
+                line.append([generator.randrange(1, 32) for _ in range(32)])
+        costs.append(line)
+    return costs
+
+
 def mixture(generator, width, rows):
     patterns = (scene, uniform, extreme)
     costs = []
@@ -120,6 +149,10 @@ SCENARIOS = {
         (20, 4, 0, 0, uniform, True, None),
     ],
     "pause_bank_hold": [(18, 16, 10, 100, scene, True, None)] * 8,
+    "penalty_ceiling": [
+        (20, 20, 200, 224, ceiling, True, None),
+        (19, 16, 96, 210, ceiling, False, None),
+    ],
 }
 
 

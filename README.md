@@ -170,6 +170,16 @@ revisions. There is no pending list.
 
 Closed:
 
+- Path values at the penalty ceiling: the case `penalty_ceiling` (run
+  record "Case bench: path values at the penalty ceiling") holds path
+  values at C + P2 with P2 of 224 and 210, so that u(d) reaches 256 to
+  286 where every cost of the pixel is at least 1. A path minimum that
+  drops the ninth bit of u(d) then gives a wrong M. The sign-off bench is
+  a locked file that loads fixed cases, so a case bench of its own
+  (`tests/case`, `scripts/case_bench.sh`) plays the case in `make ci` on
+  both revisions. It passes on this RTL and fails on both revisions when
+  the pair stage of the path minimum keeps only eight bits of either
+  member. No RTL changed.
 - Hold at fast: a timing-ECO round repairs hold to the 0.1 ns margin
   while any hold slack is under 0.05 ns (commit a238139). Run 32's second
   round inserted 21 hold buffers, and sign-off hold at fast rose from
@@ -203,8 +213,8 @@ Closed:
   notes).
 - Both revisions' function: specification, interface, review table (R1 to
   R18), hold-loop record, reference model and bank schedule model, RTL of
-  every unit, and the testbench with 12 bench runs for each revision (19
-  sequences in the ECO revision's runs). Coverage is 100% of lines and
+  every unit, the testbench with 12 bench runs for each revision (19
+  sequences in the ECO revision's runs), and the case bench. Coverage is 100% of lines and
   98.93% of branches.
 - `reg_clk` branch fanout: run 30's two branch buffers with 16 leaves
   each are split in the timing ECO into four with 8 each (commit
@@ -270,6 +280,9 @@ Open:
 - The SRAM enables are not blocked in shift mode, so memory contents do not
   survive a scan shift.
 - The lanes are placed as blocks, not as the plan's stripes.
+- The case bench is not the sign-off bench, so the sign-off command's
+  coverage, mutants and gate-level simulation do not run the case
+  `penalty_ceiling`.
 - Three mutants in control logic survive, the same three as in the run
   record "Mutants: three survivors"; the mutants check passes with them.
 
@@ -279,7 +292,7 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact reference model, case generator, bank schedule model |
-| tests/ | testbench (tests/tb), cases written by the model (tests/cases), four-state reset bench (tests/xcheck), port trace (tests/trace), scan shift bench (tests/scan) |
+| tests/ | testbench (tests/tb), cases written by the model (tests/cases), case bench (tests/case), four-state reset bench (tests/xcheck), port trace (tests/trace), scan shift bench (tests/scan) |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
 | flow/ | OpenROAD-flow-scripts configuration and the project's Tcl hooks |
 | scripts/ | the project's own checks and generators |
@@ -303,7 +316,9 @@ The test command, which CI runs:
 It runs the reference model's self-test and the bank schedule model, `signoff
 run --only lock,design,bench,coverage,mutants`, the four-state reset check,
 the crossing-register check, the held-data check, the port trace replay,
-`signoff run --only design,bench` of the ECO configuration,
+the case bench on the base RTL,
+`signoff run --only design,bench` of the ECO configuration, the case bench
+on the ECO revision's RTL,
 the flow through placement, `signoff run --early` on that database
 and the floorplan check.
 
