@@ -177,9 +177,10 @@ Closed:
   drops the ninth bit of u(d) then gives a wrong M. The sign-off bench is
   a locked file that loads fixed cases, so a case bench of its own
   (`tests/case`, `scripts/case_bench.sh`) plays the case in `make ci` on
-  both revisions. It passes on this RTL and fails on both revisions when
-  the pair stage of the path minimum keeps only eight bits of either
-  member. No RTL changed.
+  both revisions. It passes on this RTL. It fails on both revisions when
+  the pair stage of the path minimum keeps only eight bits of a pair's
+  even member, and on the base when it does so for the odd member. No
+  RTL changed.
 - Hold at fast: a timing-ECO round repairs hold to the 0.1 ns margin
   while any hold slack is under 0.05 ns (commit a238139). Run 32's second
   round inserted 21 hold buffers, and sign-off hold at fast rose from
@@ -214,8 +215,8 @@ Closed:
 - Both revisions' function: specification, interface, review table (R1 to
   R18), hold-loop record, reference model and bank schedule model, RTL of
   every unit, the testbench with 12 bench runs for each revision (19
-  sequences in the ECO revision's runs), and the case bench. Coverage is 100% of lines and
-  98.93% of branches.
+  sequences in the ECO revision's runs), and the case bench. Coverage is
+  100% of lines and 98.93% of branches.
 - `reg_clk` branch fanout: run 30's two branch buffers with 16 leaves
   each are split in the timing ECO into four with 8 each (commit
   43c5d03); the electrical check of runs 31 and 32 passes in every corner
@@ -245,9 +246,10 @@ Closed:
   Liberty 0.1.4), channel mouths within 60%, clock power with the sized
   clock branches, the ECO revision's layout and sizing, and the own
   checks, each seen to fail on a bad input.
-- CI (`make ci`) passed on commit bc4a789 in a fresh clone with an empty
-  HOME, in 12 minutes 47 seconds on an otherwise idle machine (and on
-  a37b44a in 12 minutes 56 seconds beside run 32's timing ECO). Later
+- CI (`make ci`) passed on commit 8d18b03 in a fresh clone with an empty
+  HOME, in 12 minutes 36 seconds beside a layout run's global route, with
+  the case bench passing on both revisions. The `lock` check passes in
+  the project's checkout (the sign-off testbench is unchanged). Later
   commits change this README only.
 
 Open:
