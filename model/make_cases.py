@@ -53,10 +53,10 @@ def ceiling(generator, width, rows):
     values away from the ridge to C + P2, which is 255 at P2 = 224, so that in
     later rows u(d) there lies between 256 and 286. Each later row takes, pixel
     by pixel, a ridge, one cost of 1 to 31 at every disparity, or random costs
-    of 1 to 31. In the last two, the pixel's least u(d) is at least 1 and lies
-    above the low eight bits of those u(d), so a minimum M that loses the
-    ninth bit of any u(d) is too small, and the next pixel on the path shows
-    it in its L(d) and sum.
+    of 1 to 31. In the last two, the pixel's least u(d) is at least 1 and
+    often above the low eight bits of the u(d) at the ceiling, so a path
+    minimum that loses the ninth bit of u(d) gives a wrong M, which the next
+    pixel on the path shows in its L(d) and sum.
     """
     centre = generator.randrange(32)
     ridge_costs = [0 if d == centre else 31 for d in range(32)]

@@ -10,7 +10,7 @@ cases has such a pixel: the strips with P2 = 224 (``odd_widths`` 17 x 12
 and ``registers`` 16 x 1) are ridges, whose zero-cost disparity keeps the
 least u(d) at 0. A fault that drops the ninth bit of a pair's even member
 in the path minimum's pair stage (``partial_stage3[9*(2*pair) +: 8]``)
-therefore passed every bench run.
+therefore passes every run of the sign-off bench.
 
 Case and bench
 --------------
