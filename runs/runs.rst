@@ -60,6 +60,7 @@ run    RTL       stage reached   WNS (ns)     TNS (ns)  hold (ns)   overflow    
 31     adb85a1   detailed route  -0.156       -1.649    -0.109      0           0 router   n/a          18_release_1_4
 31     adb85a1   sign-off        +0.130       0.0       +0.026      0           0          53.79%       18_release_1_4
 32     adb85a1   sign-off        +0.130       0.0       +0.048      0           0          53.80%       19_release_1_5
+33     adb85a1   sign-off        +0.130       0.0       +0.048      0           0          53.80%       19_release_1_5
 =====  ========  ==============  ===========  ========  ==========  ==========  =========  ===========  ===================================
 
 Run 6 is the trial build under build/backend with the scripts of commit
@@ -221,6 +222,14 @@ a hold slack under 0.05 ns) with a copy of run 31's build folder. Stages 1
 to 5 were kept by their stamps (run 30's databases); the timing ECO, the
 final stage, the ECO layout and both sign-offs ran again, and both
 revisions gave SIGNOFF PASS.
+
+Run 33 is a plain ``make signoff`` on 8 threads in a fresh clone with an
+empty build folder, started at 91dbea8 and moved to 454dd39 during the
+global route. The commits between change no layout input (the case bench,
+a new case, the CI target and documents). Every stage was built again. The
+global route (-0.008 ns), the timing ECO's rounds and the sign-off figures
+of both revisions equal run 32's, and the record check passed in both
+(17 of 17 and 18 of 18).
 
 .. [#] The incremental global route after repair stopped with GRT-0116. The
    row is the stage run again with congestion allowed, and a fresh global

@@ -170,6 +170,15 @@ revisions. There is no pending list.
 
 Closed:
 
+- Rebuild from committed files: run 33, a plain `make signoff` on 8
+  threads in a fresh clone with an empty build folder (started at 91dbea8,
+  moved to 454dd39 during the global route, with no layout input
+  changed), gave `SIGNOFF PASS sgm_engine: 29 passed` (record 17 of 17)
+  and `SIGNOFF PASS sgm_engine_eco: 30 passed` (record 18 of 18), with
+  run 32's figures (base setup +0.1299 ns, hold +0.0477 ns, 208.18 mW;
+  ECO revision setup +0.1301 ns, hold +0.0480 ns) and every own check
+  passing on both. The sign-off bench, gate-level simulation and mutants
+  of this run are those of 454dd39.
 - Path values at the penalty ceiling: the case `penalty_ceiling` (run
   record "Case bench: path values at the penalty ceiling") holds path
   values at C + P2 with P2 of 224 and 210, so that u(d) reaches 256 to
