@@ -259,7 +259,8 @@ Closed:
   HOME, in 12 minutes 36 seconds beside a layout run's global route, with
   the case bench passing on both revisions. The `lock` check passes in
   the project's checkout (the sign-off testbench is unchanged). Later
-  commits change this README only.
+  commits change documents only (README, runs table, case generator's
+  docstring, run record).
 
 Open:
 
